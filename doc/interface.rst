@@ -17,7 +17,10 @@ Top-level ports
 ---------------
 
 Every port is synchronous to the clock named, and is sampled on its rising edge.
-``p`` runs from 0 to 3.
+``p`` runs from 0 to 3. Input and output budgets (470 ps for the pipeline
+ports, 5 ns for APB) count from the mean clock arrival at the unit's port
+registers, not from the ``clk_core`` pin, so the pipelines' own registers must
+be clocked balanced to that arrival (Kaolin-SMU plan, Port timing reference).
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +306,7 @@ names it reads ``lo`` and changes nothing.
 
 A program is mergeable when its condition is always and exactly one half has
 add, minimum, maximum or OR as its ``*_true`` update while the other half's
-``*_true`` update is keep. Merging changes no outcome. It only lets the bank
+``*_true`` update is code 0 (codes 10 to 15 also keep, but never merge). Merging changes no outcome. It only lets the bank
 retire several requests to one entry in one cycle.
 
 Order and outcomes
@@ -580,7 +583,10 @@ Arbitration
 ~~~~~~~~~~~
 
 In each cycle the bank grants at most one read-modify-write. A configuration
-operation is granted in the cycle after it arrives, ahead of every port. Among
+operation is granted in the cycle after it arrives, ahead of every port, in
+every bank whichever bank it addresses, and only the addressed bank reads or
+writes the entry. Two configuration operations must arrive at least 2 cycles
+apart, because a read holds the return for two beats. Among
 the port queue heads, a head may be granted when no older head is on the same
 entry and its port has a free response slot. The heads' age is the cycle in
 which they became heads, with ascending port number among heads of one cycle.
@@ -592,7 +598,7 @@ leaves its queue.
 
 A program write is granted like an entry operation. The bank writes its table
 at the grant, and in that cycle marks every request that names the program and
-is queued, in a port register or being captured there as not mergeable, so
+is queued, in a port register or being captured there, as not mergeable, so
 that such requests issue alone under the new program.
 
 Bank reset
@@ -600,5 +606,8 @@ Bank reset
 
 ``rst_n`` must be low for at least 8 cycles. It clears the queues, the
 pipeline, the response queues and counters, and the programs (all unloaded).
-While it is low the bank ignores its request and configuration inputs, and
-``req{p}_deq``, ``rsp{p}_valid`` and ``cfg_rvalid`` are low.
+The bank ignores its request and configuration inputs from the first cycle in
+which ``rst_n`` is low, and takes a request presented in the first cycle after
+it rises. Because they are registered, ``req{p}_deq``, ``rsp{p}_valid`` and
+``cfg_rvalid`` are low from the second cycle of reset on, and stay low until
+a request or operation presented after the reset produces them.
