@@ -1,0 +1,176 @@
+Kaolin-SMU integration notes
+============================
+
+Kaolin-SMU (``kaolin_smu``) is a hardened block of 293.004 x 362.07 um that
+contains eight placed copies of the hardened bank ``smu_bank``. The chip
+carries four units, and each one is shared by four ingress pipelines. The ports
+and their behaviour are given in the Kaolin-SMU interface specification, and
+the sizes, clocks and power in the Kaolin-SMU plan. These notes say what the
+chip team receives and what the chip must provide.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``smu_bank``
+     - ``kaolin_smu``
+   * - GDS
+     - the bank
+     - the top, with the banks placed by reference, so both are streamed
+   * - LEF abstract
+     - yes
+     - yes
+   * - Liberty timing model
+     - aged SS and fresh FF
+     - aged SS and fresh FF
+   * - gate-level netlist, scan inserted
+     - yes
+     - yes, with the banks as instances
+   * - SPEF
+     - yes
+     - yes
+   * - SDC with the aging derates
+     - function and shift modes
+     - function and shift modes
+
+The SRAM macro has a typical Liberty view only. Every timing figure in the
+Liberty models that passes through a macro is therefore an estimate.
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - relation
+   * - ``clk_core``
+     - 850 MHz in function, 100 MHz in scan shift
+     - the pipelines' clock
+   * - ``pclk``
+     - 100 MHz
+     - asynchronous to clk_core
+
+The unit makes no clock of its own. Both clocks must run while their reset is
+low.
+
+The pipeline ports' budget of 470 ps counts from the mean clock arrival at the
+unit's port registers, not from its ``clk_core`` pin. The chip's clock tree
+must therefore reach the pipelines' link registers at the same time as the
+unit's port registers, which means driving the unit's ``clk_core`` pin earlier
+by the unit's mean insertion. That insertion is planned at about 588 ps at aged
+SS. It is smaller at FF, and the Liberty view of each corner carries its own
+figure. For example, if the chip's tree reaches the pipelines' link registers
+900 ps after its root, it must reach the unit's ``clk_core`` pin about 312 ps
+after the root. The APB ports' 5 ns budget counts from the mean ``pclk``
+arrival at the APB registers in the same way.
+
+Each input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` or a stronger
+cell, and each output to see at most 4 fF, so the chip's buffers must sit at
+the unit's pins.
+
+Pipeline link
+-------------
+
+The pipelines must keep these rules on the credit link:
+
+- A pipeline presents a request only while it holds a credit, and each request
+  spends one. It never holds more than the six credits that it was granted.
+- A credit pulse seen in cycle t can be spent in cycle t+1 at the earliest.
+- The registers on the pipeline's side of the loop (on the request out and the
+  credit in together) may add at most three cycles if the pipeline must keep
+  one request a cycle. More registers cost throughput, never correctness.
+- Responses cannot be refused. The pipeline matches them by tag, because
+  responses from different banks come in any order.
+
+At reset the pipelines must follow the unit:
+
+- While ``rst_n`` is low, each pipeline clears its credit counter and its
+  outstanding tags. The unit ignores ``pipe{p}_req_valid`` and drops every
+  request in flight without a response.
+- After ``rst_n`` rises, each pipeline waits for its six initial credit pulses
+  and sends nothing before the first. Their timing is given in the interface
+  specification, section Credits.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clock that must run
+     - clears
+   * - ``rst_n``
+     - 48 clk_core cycles
+     - ``clk_core``
+     - the clk_core domain and the pipeline links
+   * - ``presetn``
+     - 4 pclk cycles
+     - ``pclk``
+     - the APB slave
+
+Both resets may be asserted asynchronously and alone. Their release is
+synchronized inside the unit. An APB core operation that starts while ``rst_n``
+is low ends with ``pslverr``, and one already waiting when it falls is
+completed after the reset.
+
+Scan
+----
+
+The unit has 113 scan chains on ``scan_in[112:0]`` and ``scan_out[112:0]``,
+with ``scan_en`` shared by all of them. Bits 0 to 95 are the banks' chains,
+bits 96 to 111 the top's clk_core chains and bit 112 its pclk chain. Chains are
+planned at most 450 flops long and never exceed 500, so one load takes at most
+500 shift cycles. Both clocks shift at 100 MHz, and ``scan_en`` is held low in
+function. The entries' contents are lost across a scan test, because every
+clock gate opens in shift.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order and layers
+   * - west
+     - 528
+     - pipe 0 at the north end to pipe 3 at the south end, each pipeline's
+       132 pins together and in that pipeline's own pin order. They are spread
+       over the whole edge, about one every 0.686 um, on M4 and M6.
+   * - north
+     - 85
+     - the APB ports, ``clk_core`` and ``rst_n``, over the spine (x = 131.0
+       to 171.0 um), on M5 and M7. ``clk_core`` is on the spine's centre line
+       at x = 151.011 um, on M7.
+   * - south
+     - 227
+     - ``scan_en``, ``scan_in`` and ``scan_out``, over the spine, on M5 and M7
+   * - east
+     - 0
+     -
+
+The unit routes signals on M1 to M7 and power on M8 and M9, so its area is
+closed to chip routing on every layer.
+
+Supplies and IR drop
+--------------------
+
+The unit has one supply pair, ``VDD`` and ``VSS``. Its supply pins are on M9,
+where it is fed at the chip's bump sites. The banks' supply pins are on M6 and
+are connected inside the unit.
+
+The unit keeps the static drop on each rail within 2.5% of 0.63 V, counted from
+the bumps down, with 0.5% in the banks and 2.0% at the top. That figure assumes
+bumps on a 50 um grid for each rail directly above the unit, as the plan sets
+out, and 1.0 mW for each of the 64 SRAM macros. The drop in the bumps, the
+package and the chip's supply above them is the chip's. If the chip's bump
+sites over the unit are sparser than the model, the top's share must be
+computed again with the chip's bump map.
