@@ -624,6 +624,41 @@ aged SS and leave 671 - 595 = 76 ps for its clock-to-output and about 200 um of
 wire to the west edge, which cannot be met. The APB budgets of 5 ns on pclk
 count from the mean arrival at the APB registers in the same way.
 
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+Every path between the top and a bank runs register to register in one
+cycle, and the top's dispatch registers and collectors stand at most about 1.5
+bank rows (120 to 150 um of repeated wire) from a bank's port edge. We measured
+the pieces at aged SS on the placed bank (run bank-3): a flop's clock-to-output
+of 105 ps, and 116 ps for 150 um of wire in two BUFx3 stages, so data reaches
+the far end 221 ps after the edge. The bank's budgets follow from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - input delay (min, max)
+     - output delay (min, max)
+     - reason
+   * - requests, response credits, configuration in
+     - 30 ps, 300 ps
+     -
+     - 221 ps of launch and wire plus a detour; about 790 ps stay inside
+   * - ``req{p}_deq``, responses
+     -
+     - 0 ps, 350 ps
+     - wire (116 ps), the collector's bypass select (about 100 ps), setup
+       (46 ps) and a detour
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     -
+     - 0 ps, 500 ps
+     - the top ORs the eight banks' returns on the way to the hub
+
+The minimum input delay of 30 ps covers a top register 20 um away at FF, whose
+data arrives after 35 ps. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and
+loaded with 4 fF.
+
 Clock gating
 ------------
 
