@@ -63,7 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=fixedmap",
+      "+test=hot +seed=3 +pclk_phase_ps=1733",
+      "+test=order +seed=4 +pclk_phase_ps=7411",
+      "+test=forward +pclk_phase_ps=5407",
+      "+test=progwrite +seed=5 +pclk_phase_ps=9506",
+      "+test=apb +seed=6 +pclk_phase_ps=6502",
+      "+test=reset_core +seed=7 +pclk_phase_ps=3341",
+      "+test=reset_apb +seed=8 +pclk_phase_ps=2364",
+      "+test=reset_both +seed=9 +pclk_phase_ps=8456",
+      "+test=cases +pclk_phase_ps=4958"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,7 +44,13 @@
     "seconds": 20,
     "plusargs": [
       "+test=cases",
-      "+test=random"
+      "+test=random",
+      "+test=order",
+      "+test=forward",
+      "+test=progwrite",
+      "+test=config",
+      "+test=reset",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -160,7 +160,8 @@ three credits and six leave room for the pipeline's own registers.
 The credit link is reset by ``rst_n``. While ``rst_n`` is low, the pipeline
 must clear its credit counter and its outstanding tags, the unit drops every
 request in flight without a response, and the unit ignores
-``pipe{p}_req_valid``. When ``rst_n`` rises, the unit grants each pipeline its
+``pipe{p}_req_valid`` (from the fourth edge after ``rst_n`` falls; a request
+taken before that is dropped with the rest). When ``rst_n`` rises, the unit grants each pipeline its
 six initial credits as six pulses on consecutive cycles. Counting as edge 0
 the first rising edge of clk_core at which ``rst_n`` is high, the first pulse
 is high in the cycle that follows edge 20 or edge 21 (the synchronizer decides
@@ -448,15 +449,20 @@ while their reset is low.
      - the whole clk_core domain; a core operation that the core has already
        taken is completed there, and its result is discarded
 
-During ``rst_n`` the unit returns no credit and no response, and
-``STATUS`` bit 0 reads 0. After ``rst_n`` rises, the core's configuration side
+Both resets act through their synchronizers. The unit's outputs reflect
+``rst_n`` from the fourth clk_core edge after the pin falls (two synchronizer
+stages, the reset register and the output registers). From then until the
+initial credits, the unit returns no credit and no response, and ``STATUS``
+bit 0 reads 0. A credit or response in the first two cycles of a reset is lost
+with the pipeline's own state, which ``rst_n`` clears too. After ``rst_n`` rises, the core's configuration side
 stays idle until every bank has left reset, then sets ``STATUS`` bit 0 and
 serves any core operation whose request is still held. It then grants the
 initial credits. An APB core operation that was waiting when ``rst_n`` fell is
 therefore completed after the reset, without ``pslverr``.
 
-During ``presetn`` and until its release has passed the slave's synchronizer,
-``pready`` and ``pslverr`` are low and the slave takes no access. An access
+From the third pclk edge after ``presetn`` falls until its release has passed
+the slave's synchronizer, ``pready`` and ``pslverr`` are low and the slave
+takes no access. An access
 that the master starts in the first cycle after ``presetn`` rises completes
 after wait states. After ``presetn``, the slave raises no new request until the
 acknowledge of any earlier one has fallen.

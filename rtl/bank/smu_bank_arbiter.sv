@@ -120,9 +120,11 @@ module smu_bank_arbiter
   end
 
   always_ff @(posedge clk) begin
+    // Reset to ascending port order, which the heads captured in the first
+    // cycle after reset still need, since reset is registered one cycle late.
     if (reset) begin
       pointer <= '0;
-      older_q <= '0;
+      older_q <= '1;
     end else begin
       pointer <= pointer_next;
       older_q <= older_next;

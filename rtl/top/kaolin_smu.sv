@@ -131,8 +131,8 @@ module kaolin_smu
   assign req_opa[0] = pipe0_req_opa;
   assign req_opb[0] = pipe0_req_opb;
   assign req_tag[0] = pipe0_req_tag;
-  assign pipe0_req_credit = req_credit[0] & rst_n;
-  assign pipe0_rsp_valid = rsp_valid[0] & rst_n;
+  assign pipe0_req_credit = req_credit[0];
+  assign pipe0_rsp_valid = rsp_valid[0];
   assign pipe0_rsp_data = rsp_data[0];
   assign pipe0_rsp_tag = rsp_tag[0];
 
@@ -142,8 +142,8 @@ module kaolin_smu
   assign req_opa[1] = pipe1_req_opa;
   assign req_opb[1] = pipe1_req_opb;
   assign req_tag[1] = pipe1_req_tag;
-  assign pipe1_req_credit = req_credit[1] & rst_n;
-  assign pipe1_rsp_valid = rsp_valid[1] & rst_n;
+  assign pipe1_req_credit = req_credit[1];
+  assign pipe1_rsp_valid = rsp_valid[1];
   assign pipe1_rsp_data = rsp_data[1];
   assign pipe1_rsp_tag = rsp_tag[1];
 
@@ -153,8 +153,8 @@ module kaolin_smu
   assign req_opa[2] = pipe2_req_opa;
   assign req_opb[2] = pipe2_req_opb;
   assign req_tag[2] = pipe2_req_tag;
-  assign pipe2_req_credit = req_credit[2] & rst_n;
-  assign pipe2_rsp_valid = rsp_valid[2] & rst_n;
+  assign pipe2_req_credit = req_credit[2];
+  assign pipe2_rsp_valid = rsp_valid[2];
   assign pipe2_rsp_data = rsp_data[2];
   assign pipe2_rsp_tag = rsp_tag[2];
 
@@ -164,8 +164,8 @@ module kaolin_smu
   assign req_opa[3] = pipe3_req_opa;
   assign req_opb[3] = pipe3_req_opb;
   assign req_tag[3] = pipe3_req_tag;
-  assign pipe3_req_credit = req_credit[3] & rst_n;
-  assign pipe3_rsp_valid = rsp_valid[3] & rst_n;
+  assign pipe3_req_credit = req_credit[3];
+  assign pipe3_rsp_valid = rsp_valid[3];
   assign pipe3_rsp_data = rsp_data[3];
   assign pipe3_rsp_tag = rsp_tag[3];
 
@@ -182,7 +182,6 @@ module kaolin_smu
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : gen_pipe
     smu_ingress u_ingress (
       .clk_core(clk_core),
-      .pin_reset_n(rst_n),
       .core_reset(core_reset),
       .core_ready(core_ready),
       .scan_en(scan_en),

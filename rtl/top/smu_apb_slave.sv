@@ -191,10 +191,8 @@ module smu_apb_slave
     end
   end
 
-  // The pin reset masks the completion at once, since the synchronized reset
-  // clears these registers only two pclk edges after presetn falls.
-  assign pready = pready_q & presetn;
-  assign pslverr = pslverr_q & presetn;
+  assign pready = pready_q;
+  assign pslverr = pslverr_q;
 
   // read data
   always_ff @(posedge pclk) begin

@@ -8,7 +8,6 @@ module smu_ingress
   import smu_pkg::*;
 (
   input  logic                   clk_core,
-  input  logic                   pin_reset_n,
   input  logic                   core_reset,
   input  logic                   core_ready,
   input  logic                   scan_en,
@@ -67,11 +66,8 @@ module smu_ingress
   logic [FILL_WIDTH-1:0]      initial_left;
   logic                       initial_grant;
 
-  // The stage I valid drops a request as soon as rst_n is low, ahead of the
-  // synchronized reset. A metastable sample as rst_n falls is harmless, because
-  // core_reset clears the whole hub within three cycles.
   always_ff @(posedge clk_core) begin
-    input_valid <= pipe_valid & pin_reset_n & ~core_reset;
+    input_valid <= pipe_valid & ~core_reset;
   end
 
   smu_clock_gate u_input_gate (
