@@ -58,7 +58,7 @@ not exist yet, the name is the one planned for it.
      - ``pslverr`` is decided in the setup phase only, a raised request is
        held until the acknowledge rises and falls, and the core side serves a
        request still held after its reset.
-     - top bench +test=resets
+     - top bench +test=reset_core and +test=reset_both
    * - DR-6
      - The program table is not clocked during reset, so a request naming a
        program never loaded merges on an unknown class and ``req1_deq`` and
@@ -76,7 +76,7 @@ not exist yet, the name is the one planned for it.
      - ``rst_n`` resets the whole link, so the pipelines clear their credits
        and outstanding tags with it. The first credit pulse comes a fixed
        number of cycles after ``rst_n`` rises.
-     - top bench +test=resets, with an assertion on ingress overflow
+     - top bench +test=reset_core, with an assertion on ingress overflow
    * - DR-8
      - The 128 macro clock pins toggle every cycle and draw about 290 mW, on
        top of the 1.0 mW assumed for each macro, which puts the IR share out
@@ -188,7 +188,7 @@ not exist yet, the name is the one planned for it.
      - serious
      - The core's configuration side stays idle until every bank has left
        reset, for the same count as the initial credits.
-     - top bench +test=resets
+     - top bench +test=reset_core and +test=reset_both
    * - R2-5
      - When ``presetn`` rises, the master's first access is already in its
        access phase when the slave leaves reset. The slave waits for a setup
@@ -196,5 +196,5 @@ not exist yet, the name is the one planned for it.
      - serious
      - ``pready`` is low while the slave is in reset, and an idle slave starts
        an access whenever ``psel`` is high.
-     - top bench +test=resets (APB access in the first pclk cycle after
+     - top bench +test=reset_apb (APB access in the first pclk cycle after
        ``presetn``)

@@ -561,8 +561,8 @@ Bank timing
 ~~~~~~~~~~~
 
 Inputs presented in cycle ``k`` are captured at the end of cycle ``k``. A
-request to a port whose queue is empty is granted in cycle ``k+1`` if nothing
-older stops it, its ``req{p}_deq`` pulse comes in cycle ``k+2``, and its
+request to a port whose queue is empty is granted in cycle ``k+1`` if no other
+head is granted ahead of it, its ``req{p}_deq`` pulse comes in cycle ``k+2``, and its
 response comes in cycle ``k+5`` at the earliest. An entry read presented in
 cycle ``k`` to the addressed bank returns two beats in cycles ``k+5`` and
 ``k+6``, ``lo`` first. A program write presented in cycle ``k`` is used by
@@ -597,9 +597,13 @@ the port queue heads, a head may be granted when no older head is on the same
 entry and its port has a free response slot. The heads' age is the cycle in
 which they became heads, with ascending port number among heads of one cycle.
 A round-robin pointer, at port 0 after reset, picks the first such head at or
-after it, and then moves to the port after the granted one. The younger heads
+after it, and then moves to the port after the picked one (merged heads do not
+move it). In a cycle with no port grant the pointer stays. The younger heads
 on the granted entry, taken in age order, are granted with it while each names
-the same mergeable program and has a free response slot. Every granted head
+the same mergeable program (the same program number) and has a free response
+slot. A slot freed by a response that leaves in cycle ``t`` can be reserved by
+a grant in cycle ``t+1``, and a ``rsp{p}_credit`` pulse in cycle ``t`` lets a
+response leave in cycle ``t+1``. Every granted head
 leaves its queue.
 
 A program write is granted like an entry operation. The bank writes its table
