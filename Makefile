@@ -1,0 +1,29 @@
+# Kaolin-SMU build: models, both levels' flows, sign-off runs and the landing checks
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all ci cases bench mutants model
+
+all: bank-place top-place
+
+# landing checks, as CI runs them
+ci:
+	scripts/ci_steps.sh
+
+# directed cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# function checks of both levels on the RTL
+bench:
+	signoff run signoff/smu_bank.toml --only lock,design,bench -j 4 --out build/signoff-bench/smu_bank
+	signoff run signoff/kaolin_smu.toml --only lock,design,bench -j 4 --out build/signoff-bench/kaolin_smu
+
+mutants:
+	signoff run signoff/smu_bank.toml --only mutants -j 8 --out build/signoff-mutants/smu_bank
+	signoff run signoff/kaolin_smu.toml --only mutants -j 8 --out build/signoff-mutants/kaolin_smu
+
+include model/model.mk
+include flow/bank.mk
+include flow/top.mk
