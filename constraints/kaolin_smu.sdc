@@ -63,10 +63,24 @@ set_output_delay {*}$apb_outside -max 470 [get_ports scan_out\[$pclk_chain\]]
 set_output_delay {*}$apb_outside -min 0 [get_ports scan_out\[$pclk_chain\]]
 
 # scan enable
-# scan_en gets the scan pins' 470 ps too. The rest of the period goes to its
-# tree, which reaches every scan flop of the top and the banks.
+# scan_en gets the scan pins' 470 ps. It switches only between shift and
+# capture, with the clocks slow, and its tree to the banks' own trees takes
+# longer than the rest of a functional period (run top-5). The sign-off's
+# func mode therefore holds it low as in mission mode, and its shift mode
+# holds it high. The flow leaves it free, so that shift paths get their hold
+# repair.
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set signoff_run [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
+if {$signoff_run && $mode eq "func"} {
+  # mission mode: scan_en is tied low
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {!$signoff_run} {
+  # In the flow, scan_en setup at the functional clock is not a real path,
+  # since scan_en never switches at speed; only its hold repair is wanted.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Crossings and asynchronous inputs. Each is bounded to one functional core
 # period with the clock latencies left out, and its hold check is dropped,

@@ -2,3 +2,11 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell a
 bank-1,2026-12-23,smu_bank,detailed placement,-0.915,-350.3,0.022,,,5940,30300,first bank RTL; ripple carry (36 MAJx2) in the merge fold sums
 bank-2,2026-12-23,smu_bank,detailed placement,-0.259,-94.1,0.022,,,,30556,RTL with prefix adders; ABC stock script rebuilt OA211 chains on the read path
 bank-3,2026-12-23,smu_bank,detailed placement,0.064,0.0,0.022,0,,6101,32013,one SOP-balancing round in ABC; global route trial without overflow
+top-1,2026-12-23,kaolin_smu,detailed placement,-0.008,-0.032,0.008,,,,,estimate bank views; pins in blocks at the channel mouths; no port buffers and port slews to 265 ps
+top-2,2026-12-23,kaolin_smu,detailed placement,0.008,0.0,0.027,,,4800,37671,plan outline with the pins spread; port buffers; input registers drifted into the channels; 263 slew misses
+top-3,2026-12-23,kaolin_smu,repair (stopped),,,,,,,,spine region kept through legalization fenced every repeater out of the spine; stopped
+top-4,2026-12-24,kaolin_smu,global route,0.002,0.0,0.032,0,,4962,38443,spine region in global placement only; estimate bank views; 4 slew misses to 13 ps
+top-5,2026-12-24,kaolin_smu,global route,-0.355,-129.6,0.047,0,,5061,39698,placed bank views (125.82 x 84.51 um); scan_en with a 470 ps tester budget
+top-6,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5074,39834,scan_en budget 0; 9 slew misses to 16 ps on strip wires
+top-7,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5075,39843,second repair_design after legalization; no slew misses
+top-8,2026-12-24,kaolin_smu,global route,-0.355,-129.4,0.047,0,,5062,39705,committed constraints with scan_en at 470 ps; every miss starts at scan_en; function +0.292

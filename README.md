@@ -1,0 +1,77 @@
+# Kaolin-SMU
+
+Kaolin-SMU is the stateful memory unit of a programmable switch: four ingress
+pipelines send read-modify-write requests over credit links to 8,192 entries
+of 64 bits, held in eight identical bank partitions (`smu_bank`, eight
+`fakeregfile_128x64` macros each) under the top level `kaolin_smu`. Sixteen
+programs, loaded over APB, say what a request does to its entry. It is built
+on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
+delays 1.134 times late at SS).
+
+![placed bank](runs/bank-3.png)
+
+The placed bank (run bank-3): logic at the west port edge, the eight macros
+as two mirrored pairs a row at the east end.
+
+## Status
+
+This is the trial netlist: both levels are synthesized at full size and placed
+on the designed floorplan. Nothing is routed at the top, and nothing is signed
+off. The specification is in `doc/interface.rst` (ports, registers, outcomes)
+and `doc/plan.rst` (floorplan, clocks, budgets), the review findings in
+`doc/design_review.rst`, and the models in `doc/models.rst`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clk_core period at aged SS | 1.176 ns | bank placed WNS +64 ps, TNS 0 (ideal clocks) | bank-3, 1bd45c8 |
+| top placed WNS at aged SS | within 59 ps of the period | +95 ps, TNS 0 (ideal clocks, scan_en budget 0) | top-6 |
+| latency without contention | 12 cycles | 8 cycles | top bench +test=latency |
+| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload |
+| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,206 (22,080 without buffers and ties), 3,887 flops | bank-3 |
+| top cells after synthesis | about 15,000 (size check 45,000) | 13,425, 6,332 flops | top-6 |
+| bank starting utilization | 53% | 53.1% | bank-3 |
+| SLVT share | 32% | 0% at placement, both levels | bank-3, top-6 |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants, top bench | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 (pending) | sign-off mutants |
+| insertion, skew, clock slew, IR, DRC, LVS | see the limits | not run yet | |
+
+## Open
+
+- Clock trees, routing, GDS and the full sign-off at both levels.
+- The project's own sign-off scripts (trunk layers, flat timing, clock-pin
+  slew, summed IR drop, SLVT share, scan shift, four-state reset simulation).
+- The top bench's mutant score, listed in `signoff/pending`.
+- Both outlines are not frozen yet.
+
+## Build and test
+
+Required tools, as installed on the build machine: `signoff` (the project's
+sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Python 3,
+and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also
+needs Debian's `rumur`, which it installs when missing.
+
+The test command, which CI runs from a clean checkout (`.ci/run`):
+
+    make ci
+
+It runs the sign-off's lock, design, bench and mutant checks at both levels,
+checks that the committed cases are what the model generates, takes the bank
+through placement with the flow's own checks (unconstrained endpoints,
+unmatched constraints, illegal macros, unconnected supplies) and the
+floorplan check, and runs `signoff --early` on the placed bank and the
+synthesized top. It ends with a line `N passed, N failed`.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make bench` | the sign-off's bench check at both levels |
+| `make mutants` | the sign-off's mutant check at both levels |
+| `make model` | the two Murphi models (outside CI, about 5 minutes) |
+| `make cases` | regenerates `tests/cases/*.mem` from the reference model |
+| `make bank-place`, `make top-place` | each level through placement |
+
+`build/` is where every result goes; make it a link to a folder outside the
+checkout if you like. Each stage reruns only when the content of its inputs
+changes.
