@@ -829,6 +829,9 @@ module smu_bank_tb;
   logic [31:0] compare_swap;
   logic [31:0] xor_lo_new;
   logic [31:0] sub_hi_cond;
+  logic [31:0] add_hi_new;
+  logic [31:0] min_lo_new;
+  logic [31:0] max_hi_new;
 
   task automatic define_programs();
     add_lo_old = make_program(COND_ALWAYS, 0, 0, UPD_ADD, UPD_KEEP, UPD_KEEP, UPD_KEEP, 0, 0, RET_OLD_LO);
@@ -843,6 +846,9 @@ module smu_bank_tb;
     compare_swap = make_program(COND_EQ, 0, 0, UPD_SET, UPD_KEEP, UPD_KEEP, UPD_KEEP, 1, 0, RET_COND);
     xor_lo_new = make_program(COND_ALWAYS, 0, 0, UPD_XOR, UPD_KEEP, UPD_KEEP, UPD_KEEP, 0, 0, RET_NEW_LO);
     sub_hi_cond = make_program(COND_SGE, 1, 1, UPD_KEEP, UPD_CLEAR, UPD_SUB, UPD_AND, 0, 1, RET_COND);
+    add_hi_new = make_program(COND_ALWAYS, 0, 0, UPD_KEEP, UPD_KEEP, UPD_ADD, UPD_KEEP, 0, 0, RET_NEW_HI);
+    min_lo_new = make_program(COND_ALWAYS, 0, 0, UPD_UMIN, UPD_KEEP, UPD_KEEP, UPD_KEEP, 0, 0, RET_NEW_LO);
+    max_hi_new = make_program(COND_ALWAYS, 0, 0, UPD_KEEP, UPD_KEEP, UPD_UMAX, UPD_KEEP, 0, 0, RET_NEW_HI);
   endtask
 
   // Slots 0 to 11 hold the directed programs, 12 to 15 stay unloaded
@@ -864,10 +870,8 @@ module smu_bank_tb;
 
   function automatic logic [31:0] random_program();
     logic [31:0] word;
-    do begin
-      word = random_word() & 32'h03FF_FFFF;
-      if (chance(40)) word[2:0] = COND_ALWAYS;
-    end while (mergeable_is_ambiguous(word));
+    word = random_word() & 32'h03FF_FFFF;
+    if (chance(40)) word[2:0] = COND_ALWAYS;
     return word;
   endfunction
 
@@ -1197,6 +1201,186 @@ module smu_bank_tb;
       wait_idle();
     end
     for (int e = 0; e < 8; e++) read_entry(e, value);
+    merge_values();
+  endtask
+
+  // Merged values
+
+  int merge_tag = 0;
+
+  function automatic logic [31:0] ones_below(input int count);
+    return count >= 32 ? 32'hFFFF_FFFF : (32'd1 << count) - 32'd1;
+  endfunction
+
+  // The members go to their ports in ascending order, so position k is the k-th member
+  task automatic merge_group(input int entry, input bit high, input logic [31:0] start, input int prog,
+                             input bit use_opb, input logic [PORTS-1:0] members, input logic [31:0] operand [PORTS]);
+    int position;
+    stage_config(high ? CFG_WRITE_HI : CFG_WRITE_LO, entry, start);
+    tick();
+    for (int p = 0; p < PORTS; p++) begin
+      while (members[p] && queue_credit[p] == 0) tick();
+    end
+    position = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!members[p]) continue;
+      if (use_opb) send(p, entry, prog, random_word(), operand[position], merge_tag);
+      else send(p, entry, prog, operand[position], random_word(), merge_tag);
+      position++;
+    end
+    merge_tag++;
+    tick();
+  endtask
+
+  function automatic logic [PORTS-1:0] member_set(input int size, input int pick);
+    logic [PORTS-1:0] three [4] = '{4'b0111, 4'b1011, 4'b1101, 4'b1110};
+    logic [PORTS-1:0] two [6] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100};
+    case (size)
+      2: return two[pick % 6];
+      3: return three[pick % 4];
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  // A carry made at bit start runs for up to 16 bits, to where the partner stops propagating
+  function automatic logic [31:0] carry_partner(input logic [31:0] base, input int start);
+    logic [31:0] partner;
+    int stop;
+    stop = start + 1 + random_below(1 << random_below(5));
+    partner = random_word();
+    partner[start] = 1'b1;
+    for (int b = start + 1; b < 32 && b < stop; b++) partner[b] = !base[b];
+    if (stop < 32) partner[stop] = base[stop];
+    return partner;
+  endfunction
+
+  function automatic int carry_start(input logic [31:0] base);
+    int start;
+    start = random_below(32);
+    for (int k = 0; k < 32; k++) begin
+      if (base[(start + k) % 32]) return (start + k) % 32;
+    end
+    return start;
+  endfunction
+
+  // Each prefix meets the old half as a long carry chain
+  task automatic merge_carries(input int first, input int entries);
+    int programs [4] = '{0, 1, 2, 12};
+    bit high [4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    bit use_opb [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+    int group;
+    group = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int start = 0; start < 32; start++) begin
+        for (int target = 0; target < 3; target++) begin
+          for (int kind = 0; kind < 4; kind++) begin
+            logic [31:0] base;
+            logic [31:0] prefix [PORTS];
+            logic [31:0] operand [PORTS];
+            int size;
+            base = random_word();
+            base[start] = 1'b1;
+            for (int k = 0; k < PORTS; k++) begin
+              prefix[k] = carry_partner(base, k == target ? start : carry_start(base));
+              operand[k] = k == 0 ? prefix[0] : prefix[k] - prefix[k - 1];
+            end
+            size = chance(60) ? 4 : target < 2 && chance(40) ? 2 : 3;
+            if (size <= target) size = target + 1;
+            merge_group(first + group % entries, high[kind], base, programs[kind], use_opb[kind], member_set(size, group), operand);
+            group++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Two members share their upper bits down to a sweep position and win against the rest
+  task automatic merge_compares(input int first, input int entries);
+    int pairs [9][3] = '{'{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}, '{0, 1, 4}, '{0, 2, 4}, '{1, 2, 4},
+                         '{0, 3, 4}, '{1, 3, 4}, '{2, 3, 4}};
+    int programs [4] = '{3, 13, 4, 15};
+    bit high [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+    bit use_opb [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    int group;
+    group = 0;
+    for (int position = 0; position < 32; position++) begin
+      foreach (pairs[c]) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [31:0] upper;
+          logic [31:0] smaller;
+          logic [31:0] larger;
+          logic [31:0] base;
+          logic [31:0] operand [PORTS];
+          bit minimum;
+          bit swap;
+          minimum = kind < 2;
+          upper = random_word() & ~ones_below(position + 1);
+          smaller = upper | (random_word() & ones_below(position));
+          larger = upper | (32'd1 << position) | ((chance(50) ? ~smaller : random_word()) & ones_below(position));
+          base = minimum ? upper | ones_below(position + 1) : upper;
+          for (int k = 0; k < PORTS; k++) operand[k] = minimum ? 32'hFFFF_FFFF : 32'd0;
+          swap = chance(50);
+          operand[pairs[c][0]] = swap ? larger : smaller;
+          operand[pairs[c][1]] = swap ? smaller : larger;
+          merge_group(first + group % entries, high[kind], base, programs[kind], use_opb[kind],
+                      member_set(pairs[c][2], group), operand);
+          group++;
+        end
+      end
+    end
+  endtask
+
+  // Program 14 is loaded, another configuration write follows, then four heads meet on one entry
+  task automatic merge_once(input int entry, input logic [31:0] word);
+    load_program(14, word);
+    tick();
+    stage_config(CFG_WRITE_HI, entry + 1, random_word());
+    tick();
+    for (int p = 0; p < PORTS; p++) send(p, entry, 14, random_operand(), random_operand(), merge_tag);
+    merge_tag++;
+    tick();
+    idle(3);
+  endtask
+
+  // Merge class of every true update, the other half on keep, set, add, clear or a spare keep code
+  task automatic merge_classes(input int entry);
+    int others [6] = '{0, 1, 2, 9, 10, 15};
+    int merging [4] = '{UPD_ADD, UPD_UMIN, UPD_UMAX, UPD_OR};
+    for (int code = 0; code < 16; code++) begin
+      foreach (others[k]) begin
+        logic [2:0] condition;
+        bit swap;
+        swap = chance(50);
+        condition = chance(80) ? COND_ALWAYS : 3'(random_below(8));
+        merge_once(entry, make_program(condition, 0, 0, swap ? 4'(others[k]) : 4'(code), UPD_KEEP,
+                                       swap ? 4'(code) : 4'(others[k]), UPD_KEEP, chance(50), chance(50), RET_NEW_LO));
+      end
+    end
+
+    // Mergeable words with either operand
+    for (int i = 0; i < 48; i++) begin
+      bit high;
+      logic [3:0] code;
+      high = chance(50);
+      code = 4'(merging[random_below(4)]);
+      merge_once(entry, make_program(COND_ALWAYS, 0, 0, high ? UPD_KEEP : code, 4'(random_below(16)),
+                                     high ? code : UPD_KEEP, 4'(random_below(16)), chance(50), chance(50),
+                                     high ? RET_NEW_HI : RET_OLD_LO));
+    end
+  endtask
+
+  task automatic merge_values();
+    logic [63:0] value;
+    load_program(12, add_hi_new);
+    load_program(13, min_lo_new);
+    load_program(15, max_hi_new);
+    for (int e = 0; e < 18; e++) write_entry(64 + e, {random_word(), random_word()});
+    tick();
+    merge_carries(64, 16);
+    merge_compares(64, 16);
+    merge_classes(80);
+    wait_idle();
+    for (int e = 0; e < 18; e++) read_entry(64 + e, value);
   endtask
 
   // Forwarding at short distances
@@ -1372,6 +1556,72 @@ module smu_bank_tb;
     end
   endtask
 
+  // Program write while a request waits in the port register behind a full queue
+  task automatic port_register_case(input int offset, input bit leads, input logic [31:0] old_word,
+                                    input logic [31:0] new_word);
+    logic [63:0] value;
+    apply_reset(1'b0);
+    load_program(7, inc_both_new_hi);
+    load_program(13, old_word);
+    write_entry(31, {32'h0000_0200, 32'd20});
+    for (int e = 32; e < 35; e++) write_entry(e, 64'd0);
+    tick();
+    fill_slots(0, 680);
+    if (!leads) fill_slots(1, 700);
+
+    // Three ahead of it fill the queue
+    for (int e = 32; e < 35; e++) begin
+      send(0, e, 7, 32'd1, 32'd1, 8'h80 + e);
+      tick();
+    end
+    send(0, 31, 13, 32'd3, 32'd6, 8'h90);
+    for (int now = 0; now < 8; now++) begin
+      if (now == offset) stage_config(CFG_PROG_WRITE, 13, new_word);
+      tick();
+    end
+
+    // It meets a head of port 1 on its entry and must go alone
+    if (leads) begin
+      for (int i = 0; i < 3; i++) begin
+        release_one[0] = 1'b1;
+        tick();
+        idle(3);
+      end
+      send(1, 31, 13, 32'd5, 32'd9, 8'h91);
+      tick();
+      idle(4);
+      hold_credit[0] = 1'b0;
+    end else begin
+      send(1, 31, 13, 32'd5, 32'd9, 8'h91);
+      tick();
+      hold_credit[0] = 1'b0;
+      idle(12);
+      hold_credit[1] = 1'b0;
+    end
+    wait_idle();
+    read_entry(31, value);
+  endtask
+
+  // A write to each program slot just after a request that names it
+  task automatic program_slot_sweep();
+    logic [63:0] value;
+    write_entry(36, {32'h0000_0300, 32'h0000_00F0});
+    tick();
+    for (int number = 0; number < PROGRAMS; number++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        load_program(number, add_lo_new);
+        tick();
+        for (int now = 0; now <= offset; now++) begin
+          if (now == 0) send(number % PORTS, 36, number, 32'h0000_0011, 32'd0, number);
+          if (now == offset) stage_config(CFG_PROG_WRITE, number, set_lo_old);
+          tick();
+        end
+        wait_idle();
+      end
+    end
+    read_entry(36, value);
+  endtask
+
   task automatic test_progwrite();
     logic [31:0] old_words [4];
     logic [31:0] new_words [4];
@@ -1384,6 +1634,12 @@ module smu_bank_tb;
     for (int k = 0; k < 4; k += 2) begin
       for (int offset = -3; offset <= 14; offset++) progwrite_case(1, offset, old_words[k], new_words[k], old_loaded[k]);
     end
+    for (int offset = -1; offset <= 3; offset++) begin
+      port_register_case(offset, 1'b0, add_lo_new, add_lo_new);
+      port_register_case(offset, 1'b1, add_lo_new, or_lo_new);
+      port_register_case(offset, 1'b0, set_lo_old, add_lo_new);
+    end
+    program_slot_sweep();
   endtask
 
   // Configuration access
@@ -1569,6 +1825,37 @@ module smu_bank_tb;
     for (int e = 0; e < 32; e++) read_entry(e, value);
   endtask
 
+  // Compares decided at each bit position, one request at a time
+  task automatic compare_sweep(input int entry);
+    logic [2:0] returns [3] = '{RET_COND, RET_NEW_LO, RET_NEW_HI};
+    for (int r = 0; r < 3; r++) begin
+      load_program(r, make_program(COND_ULT, 0, 0, UPD_UMIN, UPD_UMAX, UPD_ADD, UPD_SUB, 0, 1, returns[r]));
+      load_program(3 + r, make_program(COND_SGE, 1, 1, UPD_SUB, UPD_ADD, UPD_UMAX, UPD_UMIN, 0, 1, returns[r]));
+    end
+    tick();
+    for (int position = 0; position < 32; position++) begin
+      for (int k = 0; k < 12; k++) begin
+        logic [31:0] upper;
+        logic [31:0] compared;
+        logic [31:0] operand;
+        logic [31:0] other;
+        logic [31:0] partner;
+        bit high;
+        upper = random_word() & ~ones_below(position + 1);
+        compared = upper | (k < 6 ? 32'd1 << position : 32'd0) | (random_word() & ones_below(position));
+        operand = upper | (k < 6 ? 32'd0 : 32'd1 << position) | ((chance(50) ? ~compared : random_word()) & ones_below(position));
+        other = random_word();
+        partner = carry_partner(other, carry_start(other));
+        high = k % 6 >= 3;
+        write_entry(entry, high ? {compared, other} : {other, compared});
+        if (high) send(k % PORTS, entry, k % 6, partner, operand, position);
+        else send(k % PORTS, entry, k % 6, operand, partner, position);
+        tick();
+      end
+    end
+    wait_idle();
+  endtask
+
   // Random traffic from four ports
 
   task automatic test_random();
@@ -1613,6 +1900,7 @@ module smu_bank_tb;
       for (int k = 0; k < 16; k++) read_entry(own[p][k], value);
     end
     for (int k = 0; k < 8; k++) read_entry(shared[k], value);
+    compare_sweep(shared[0]);
   endtask
 
   // Run

@@ -66,27 +66,14 @@ package smu_bank_ref_pkg;
     return code == UPD_ADD || code == UPD_UMIN || code == UPD_UMAX || code == UPD_OR;
   endfunction
 
-  // Keep is taken as code 0 or 10 to 15. Stimulus avoids words where code 0 alone would decide otherwise.
-  function automatic bit is_keep(input logic [3:0] code);
-    return code == UPD_KEEP || code >= 4'd10;
-  endfunction
-
+  // Codes 10 to 15 keep the half too, but only code 0 lets the other half merge
   function automatic bit is_mergeable(input logic [31:0] word);
     logic [3:0] lo_true;
     logic [3:0] hi_true;
     lo_true = word[PW_LO_TRUE_LSB +: 4];
     hi_true = word[PW_HI_TRUE_LSB +: 4];
     if (word[PW_COND_LSB +: 3] != COND_ALWAYS) return 1'b0;
-    return (is_merge_update(lo_true) && is_keep(hi_true)) || (is_merge_update(hi_true) && is_keep(lo_true));
-  endfunction
-
-  function automatic bit mergeable_is_ambiguous(input logic [31:0] word);
-    logic [3:0] lo_true;
-    logic [3:0] hi_true;
-    lo_true = word[PW_LO_TRUE_LSB +: 4];
-    hi_true = word[PW_HI_TRUE_LSB +: 4];
-    if (word[PW_COND_LSB +: 3] != COND_ALWAYS) return 1'b0;
-    return (is_merge_update(lo_true) && hi_true >= 4'd10) || (is_merge_update(hi_true) && lo_true >= 4'd10);
+    return (is_merge_update(lo_true) && hi_true == UPD_KEEP) || (is_merge_update(hi_true) && lo_true == UPD_KEEP);
   endfunction
 
   function automatic logic [31:0] make_program(input logic [2:0] cond, input bit cond_half, input bit cond_operand,
