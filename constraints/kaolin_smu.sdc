@@ -71,15 +71,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports scan_out\[$pclk_chain\]]
 # repair.
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set signoff_run [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
+set signoff_run [expr {![info exists ::env(FLOW_RUN)]}]
 if {$signoff_run && $mode eq "func"} {
   # mission mode: scan_en is tied low
   set_case_analysis 0 [get_ports scan_en]
 }
 if {!$signoff_run} {
-  # In the flow, scan_en setup at the functional clock is not a real path,
-  # since scan_en never switches at speed; only its hold repair is wanted.
-  set_false_path -setup -from [get_ports scan_en]
+  # The flow gives the tester no share, so that repair still buffers the
+  # tree at the functional clock without chasing the 470 ps.
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 }
 
 # Crossings and asynchronous inputs. Each is bounded to one functional core

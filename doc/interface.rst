@@ -349,7 +349,10 @@ seen in that order.
      - in the order in which the requests were granted, which is the order sent
        when all go to one entry
    * - responses of one pipeline from different banks
-     - order free; the pipeline matches them by tag
+     - order free; the pipeline matches them by tag. The pipeline's collector
+       takes its eight banks' responses in round-robin order, so a response
+       that waits in the collector is overtaken by at most seven responses
+       from other banks
    * - requests while the response queue of their bank port is full
      - wait in the port queue; later requests to the same entry from other
        pipelines wait behind them

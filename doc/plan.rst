@@ -202,64 +202,59 @@ Bank floorplan
 --------------
 
 The bank's outline holds its cells and macros at a starting utilization of 53%.
-That needs (2,900 + 2,247) / 0.53 = 9,712 um2, which at 3:2 is 120.70 x 80.46
-um. We round up to 2,240 sites of 0.054 um and 300 rows of 0.27 um, so the
-outline is 120.96 x 81.00 um (52.5%, aspect 1.49). At RTL freeze the same rule
-is applied once more to the synthesized area, and the outline is then fixed.
+The plan's estimate needed (2,900 + 2,247) / 0.53 = 9,712 um2, which at 3:2 is
+120.70 x 80.46 um. The flow applies the same rule to the synthesized area
+(5,408 um2 of cells and macros in run bank-3) and rounds to whole sites and
+rows, so the core is 123.71 x 82.35 um (53.1%, aspect 1.50) inside a 1.08 um
+margin, and the die is 125.87 x 84.51 um. At RTL freeze the rule is applied once
+more and the outline is then fixed.
 
 Data flows eastward from the port edge, which is the bank's west edge in its
 own frame. Port registers and queues lie along that edge, the arbiter and the
 conflict unit behind them, and the ALU next to the macros. The eight macros
-stand at the east end in two rows of four. The south row spans y = 0 to 33.6
-and the north row y = 47.4 to 81.0, which leaves a 13.8 um strip between them
-for the read data to run west.
+stand at the east end in two rows of four, the south row at y = 1.10 to 34.70
+and the north row at y = 49.82 to 83.42, which leaves a 15.1 um strip between
+them for the read data to run west. Both rows use the same columns (run bank-3,
+floorplan report).
 
 .. list-table::
    :header-rows: 1
 
    * - column
      - x in um
-     - south row
-     - north row
+     - orientation
      - pins face
    * - A1
-     - 59.44 to 67.80
+     - 58.91 to 67.27
      - MY
-     - R180
      - east, into channel A
    * - channel A
-     - 67.80 to 81.84
-     -
+     - 67.27 to 83.48
      -
      -
    * - A2
-     - 81.84 to 90.20
+     - 83.48 to 91.84
      - R0
-     - MX
      - west, into channel A
    * - B1
-     - 90.20 to 98.56
+     - 91.85 to 100.21
      - MY
-     - R180
      - east, into channel B
    * - channel B
-     - 98.56 to 112.60
-     -
+     - 100.21 to 116.42
      -
      -
    * - B2
-     - 112.60 to 120.96
+     - 116.42 to 124.78
      - R0
-     - MX
      - west, into channel B
 
 The macro has all its pins on one edge (west in R0, on M4), so we mirror every
-other column and let each pair face a shared logic channel of 14.04 um (260
-sites). The channel's rows are wide enough for taps, and it holds the 4:1 read
-select of its four macros and their hold buffers. The backs of A2 and B1 abut,
-and B2's back is on the bank's east edge, so no row narrower than 14 um is left
-beside a macro. The logic region west of the macros is 59.44 x 81.00 um. The
-cells' density over the 7,551 um2 that the macros leave is 38%.
+other column and let each pair face a shared logic channel of 16.2 um: 14 um of
+rows, the least that gets taps, between two 1.08 um halos. The channel holds
+the read select of its macros and their hold buffers. The backs of A2 and B1
+abut, and B2's back is on the core's east edge, so no row narrower than 14 um
+is left beside a macro. The logic region west of the macros is about 58 um wide.
 
 The port edge carries 631 pins, an average of one every 0.128 um over 81 um. We
 split them between M4 and M6, which gives about one pin every 0.256 um on each
@@ -307,15 +302,15 @@ clock and scan pins.
      - south margin, 15 rows
      - 4.05
    * - west bank column
-     - 120.96
-     - four bank rows, 4 x 81.00
-     - 324.00
+     - 125.82
+     - four bank rows, 4 x 84.51
+     - 338.04
    * - spine, 741 sites
      - 40.014
      - three channels, 37 rows each
      - 3 x 9.99
    * - east bank column
-     - 120.96
+     - 125.82
      - north margin, 15 rows
      - 4.05
    * - east margin, 19 sites
@@ -323,38 +318,41 @@ clock and scan pins.
      -
      -
    * - die width
-     - 293.004
+     - 302.724
      - die height
-     - 362.07
+     - 376.11
 
-The die is 0.106 mm2. The channels are 9.99 um, inside the specification's
-limit of 12 um. Bank origins are the lower left corners in the top's frame.
+The bank is the placed bank's die of 125.82 x 84.51 um (run bank-3), a little
+larger than the plan's first estimate of 120.96 x 81.00 um, which gave a die of
+293.00 x 362.07 um. The die is now 302.724 x 376.110 um (0.114 mm2, runs
+top-5 to top-8). The channels are 9.99 um, inside the specification's limit of
+12 um. Bank origins are the lower left corners in the top's frame.
 
 .. list-table::
    :header-rows: 1
 
    * - row
      - west column (MY), x = 10.044
-     - east column (R0), x = 171.018
+     - east column (R0), x = 175.878
      - y in um
    * - 0 (north)
      - ``u_bank0``
      - ``u_bank1``
-     - 277.02
+     - 287.568
    * - 1
      - ``u_bank2``
      - ``u_bank3``
-     - 186.03
+     - 193.056
    * - 2
      - ``u_bank4``
      - ``u_bank5``
-     - 95.04
+     - 98.592
    * - 3 (south)
      - ``u_bank6``
      - ``u_bank7``
-     - 4.05
+     - 4.080
 
-The spine runs from x = 131.004 to 171.018 over the full height. The APB slave
+The spine runs from x = 135.864 to 175.878 over the full height. The APB slave
 and the pclk domain are at its north end and the hub (ingress queues, dispatch,
 counters, response buffers, collectors and the port registers) is at its
 middle, about 40 x 150 um beside rows 1 and 2. The top's 3,300 um2 fill 23% of
@@ -363,10 +361,10 @@ in the hub at about 50%. Dispatch broadcasts each pipeline's payload north and
 south along the spine with a valid bit for each bank, so no top-to-bank path is
 longer than about 1.5 rows (about 140 um).
 
-The 528 pipeline pins are spread over the west edge at about 0.686 um. Each pin
-runs in the west strip to the nearest inner channel. Channel 1 (y = 267.03 to
-277.02) takes pipe 0 and the north half of pipe 1, which is 198 wires. Channel
-2 (y = 176.04 to 186.03) takes 132 and channel 3 (y = 85.05 to 95.04) the other
+The 528 pipeline pins are spread over the west edge at 0.712 um. Each pin
+runs in the west strip to the nearest inner channel. Channel 1 (y = 277.57 to
+287.57) takes pipe 0 and the north half of pipe 1, which is 198 wires. Channel
+2 (y = 183.10 to 193.06) takes 132 and channel 3 (y = 88.59 to 98.59) the other
 198. The busiest cut of the west strip is just north of channel 1, with 124
 wires.
 
@@ -519,6 +517,37 @@ reached only from the channels and the spine. Its 1,890 tracks over each bank
 column are the reserve for long north-south nets such as the banks' scan
 chains. The spine width is confirmed from these tables and from top global
 route before the outline is frozen.
+
+The placed top (runs top-4 to top-8) counts the wires that actually cross each
+cut, from the netlist and the cells' places, against the tracks that its power
+grid leaves (flow target ``top-wires``). The hub's cuts carry a little more
+than the estimate, because repeaters split some nets, and the channels a little
+less, because the pins spread over all three. A global route over M2 to M7 at an
+adjustment of 0.25 had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut (placed top)
+     - wires
+     - usable tracks
+     - share
+   * - spine just north of the hub
+     - 1,525
+     - 1,809
+     - 84%
+   * - spine just south of the hub
+     - 1,499
+     - 1,830
+     - 82%
+   * - spine at the north and south channels
+     - 1,362 and 1,239
+     - 1,830
+     - 74% and 68%
+   * - west channels 1, 2 and 3
+     - 131, 132 and 133
+     - 258, 254 and 258
+     - about 52%
 
 Clocks
 ------

@@ -403,6 +403,12 @@ module kaolin_smu_tb;
   bit request_noise = 1'b0;
   record_t records [$];
   logic [31:0] captured [int];
+
+  // A response overtaken by this many responses to later requests of its pipeline counts as starved.
+  localparam int STARVE_LIMIT = 32;
+  localparam int STARVE_KEY = -7;
+  int starve_serial [PIPES];
+  int starve_overtaken [PIPES];
   event core_tick;
 
   task automatic clear_pipelines();
@@ -417,6 +423,7 @@ module kaolin_smu_tb;
       credits[p] = 0;
       outstanding[p] = 0;
       have_last[p] = 1'b0;
+      starve_serial[p] = -1;
     end
   endtask
 
@@ -476,6 +483,18 @@ module kaolin_smu_tb;
       default: begin
       end
     endcase
+    if (starve_serial[pipe] >= 0) begin
+      if (entry.serial == starve_serial[pipe]) begin
+        starve_serial[pipe] = -1;
+      end else if (entry.serial > starve_serial[pipe]) begin
+        starve_overtaken[pipe]++;
+        if (starve_overtaken[pipe] > STARVE_LIMIT) begin
+          fail($sformatf("pipe%0d response overtaken by %0d responses to later requests", pipe,
+                         starve_overtaken[pipe]));
+          starve_serial[pipe] = -1;
+        end
+      end
+    end
     if (latency_mode) begin
       int latency;
       latency = cycle - 1 - entry.sent_cycle;
@@ -541,6 +560,10 @@ module kaolin_smu_tb;
       default: begin
       end
     endcase
+    if (request.key == STARVE_KEY) begin
+      starve_serial[pipe] = entry.serial;
+      starve_overtaken[pipe] = 0;
+    end
     pending[pipe][tag] = entry;
     credits[pipe]--;
     outstanding[pipe]++;
@@ -2068,6 +2091,246 @@ module kaolin_smu_tb;
     $display("%0d directed cases from %s", cases, path);
   endtask
 
+  // per-bank merge and update sweep
+  localparam int SWEEP_ROLES = 16;
+  localparam int SWEEP_SET_ROLE = 8;
+  localparam int SWEEP_GROUP = 200;
+
+  int sweep_shift = 0;
+  int sweep_variant = 0;
+  logic [63:0] sweep_shadow [BANKS];
+
+  function automatic int sweep_slot(input int role);
+    return (role + sweep_shift) % PROGRAMS;
+  endfunction
+
+  // Roles 0 to 7 merge add, minimum, maximum and OR on lo and then hi, role 8 sets both halves, and
+  // roles 9 to 15 are conditional with every update code from 0 to 9 in both branches over the variants.
+  function automatic logic [31:0] sweep_program(input int role);
+    int merge_codes [4];
+    int code;
+    int ret;
+    int step;
+    merge_codes = '{UPD_ADD, UPD_UMIN, UPD_UMAX, UPD_OR};
+    if (role < SWEEP_SET_ROLE) begin
+      code = merge_codes[role % 4];
+      case ((role + 3 * sweep_variant) % 5)
+        0, 1: ret = (role < 4) ? RET_OLD_LO : RET_OLD_HI;
+        2, 3: ret = (role < 4) ? RET_NEW_LO : RET_NEW_HI;
+        default: ret = sweep_variant % 2 == 0 ? RET_COND : ((role < 4) ? RET_NEW_HI : RET_NEW_LO);
+      endcase
+      if (role < 4) begin
+        return program_word(0, $urandom_range(1), $urandom_range(1), code, $urandom_range(15), 0, $urandom_range(15),
+                            (role + sweep_variant) % 2, $urandom_range(1), ret);
+      end
+      return program_word(0, $urandom_range(1), $urandom_range(1), 0, $urandom_range(15), code, $urandom_range(15),
+                          $urandom_range(1), (role + sweep_variant) % 2, ret);
+    end
+    if (role == SWEEP_SET_ROLE) begin
+      return program_word(0, 0, 0, UPD_SET, $urandom_range(15), UPD_SET, $urandom_range(15), 0, 1, RET_NEW_LO);
+    end
+    step = 3 * (role - SWEEP_SET_ROLE - 1) + sweep_variant;
+    return program_word(2 + (role + sweep_variant) % 6, role % 2, (role / 2 + sweep_variant) % 2, step % 10,
+                        (step + 4) % 10, (step + 7) % 10, (step + 2) % 10, $urandom_range(1), $urandom_range(1),
+                        (role + sweep_variant) % 5);
+  endfunction
+
+  // An operand that shares the bits above bit `span` with the half that it meets
+  function automatic logic [31:0] near_value(input logic [31:0] anchor, input int span);
+    logic [31:0] mask;
+    mask = (span >= 31) ? '1 : ((32'd1 << (span + 1)) - 1);
+    return (anchor & ~mask) | ($urandom & mask);
+  endfunction
+
+  // Half the spans end at a set bit of the half, so that operands fall below it there as often as above.
+  function automatic int pick_span(input logic [31:0] anchor);
+    int ones [$];
+    if ($urandom_range(1) == 0) begin
+      return $urandom_range(31);
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (anchor[bit_index]) begin
+        ones.push_back(bit_index);
+      end
+    end
+    if (ones.size() == 0) begin
+      return $urandom_range(31);
+    end
+    return ones[$urandom_range(ones.size() - 1)];
+  endfunction
+
+  function automatic logic [31:0] sweep_operand(input logic [31:0] half, input int span, input int style);
+    case (style)
+      0: return half;
+      1: return 32'd0 - half + $urandom_range(3);
+      2: return (span >= 31) ? '1 : ((32'd1 << (span + 1)) - 1);
+      default: return near_value(half, span);
+    endcase
+  endfunction
+
+  // Merge roles take every operand near their own half, the others near either half.
+  function automatic logic [31:0] sweep_anchor(input int role, input logic [63:0] shadow);
+    if (role < 4) begin
+      return shadow[31:0];
+    end
+    if (role < SWEEP_SET_ROLE || $urandom_range(1) == 1) begin
+      return shadow[63:32];
+    end
+    return shadow[31:0];
+  endfunction
+
+  task automatic sweep_group(input int role, input int bank, input int members, input int at);
+    logic [12:0] index;
+    logic [31:0] word;
+    int pipes [$];
+    int span;
+    int style;
+    index = make_index(SWEEP_GROUP, 0, bank);
+    word = effective_program(sweep_slot(role));
+    for (int p = 0; p < PIPES; p++) begin
+      pipes.push_back(p);
+    end
+    pipes.shuffle();
+    pipes = pipes[0:members - 1];
+    pipes.sort();
+    span = pick_span(sweep_anchor(role, sweep_shadow[bank]));
+    style = 3;
+    if ($urandom_range(7) == 0) begin
+      style = $urandom_range(2);
+    end
+    foreach (pipes[i]) begin
+      intent_t request;
+      logic [95:0] outcome;
+      request = make_intent(index, sweep_slot(role), sweep_operand(sweep_anchor(role, sweep_shadow[bank]), span, style),
+                            sweep_operand(sweep_anchor(role, sweep_shadow[bank]), span, style), CHECK_EXACT);
+      request.at_cycle = at;
+      push(pipes[i], request);
+      outcome = apply_program(word, sweep_shadow[bank], request.opa, request.opb);
+      sweep_shadow[bank] = outcome[95:32];
+    end
+  endtask
+
+  // Every listed role in every bank, one bank a cycle, from 2 to 4 pipelines at once on one entry
+  task automatic sweep_round(input int roles [$], input int members, input int repeats);
+    int order [$];
+    int start;
+    foreach (roles[i]) begin
+      for (int count = 0; count < repeats; count++) begin
+        order.push_back(roles[i]);
+      end
+    end
+    order.shuffle();
+    start = cycle + 6;
+    foreach (order[i]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        sweep_group(order[i], bank, members > 0 ? members : $urandom_range(2, PIPES), start + BANKS * i + bank);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Each round follows a program write of another merge class than most slots hold (the last merge
+  // role, the set role, then a merge role with the other operand), so that a class written into the
+  // wrong slot shows up as a wrong merge.
+  task automatic run_sweep(input int variant);
+    int every_role [$];
+    int merge_roles [$];
+    int compare_roles [$];
+    sweep_variant = variant;
+    sweep_shift = (8 * variant + 3 * (variant / 2)) % PROGRAMS;
+    for (int role = SWEEP_ROLES - 1; role >= 0; role--) begin
+      load_program(sweep_slot(role), sweep_program(role));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [12:0] index;
+      index = make_index(SWEEP_GROUP, 0, bank);
+      sweep_shadow[bank] = {$urandom, $urandom};
+      push(0, make_intent(index, sweep_slot(SWEEP_SET_ROLE), sweep_shadow[bank][31:0], sweep_shadow[bank][63:32],
+                          CHECK_EXACT));
+    end
+    wait_idle();
+
+    for (int role = 0; role < SWEEP_ROLES; role++) begin
+      every_role.push_back(role);
+    end
+    merge_roles = every_role[0:SWEEP_SET_ROLE - 1];
+    compare_roles = '{1, 2, 5, 6};
+    sweep_round(every_role, 0, 1);
+    load_program(sweep_slot(SWEEP_SET_ROLE), effective_program(sweep_slot(SWEEP_SET_ROLE)));
+    sweep_round(every_role, 0, 1);
+    load_program(sweep_slot(1), effective_program(sweep_slot(1)));
+    sweep_round(every_role, 0, 1);
+
+    // merges of four, minimum and maximum twice as often
+    sweep_round(merge_roles, PIPES, 5);
+    sweep_round(compare_roles, PIPES, 5);
+  endtask
+
+  // collector fairness
+  localparam int STARVE_STREAM = 120;
+
+  // One response from bank 7 meets one from a lower bank held back a cycle by a same-entry order, and
+  // then the pipeline streams to banks 0 to 6. A collector that stopped rotating would hold the bank 7
+  // response until the stream ends.
+  task automatic collector_trial(input int pipe, input int offset);
+    logic [12:0] shared;
+    int others [$];
+    int start;
+    shared = make_index(SWEEP_GROUP + 1, 0, 3);
+    for (int p = 0; p < PIPES; p++) begin
+      if (p != pipe && others.size() < 2) begin
+        others.push_back(p);
+      end
+    end
+    start = cycle + 6;
+    foreach (others[i]) begin
+      intent_t request;
+      request = make_intent(shared, P_SET_BOTH, $urandom, $urandom, CHECK_EXACT);
+      request.at_cycle = start;
+      push(others[i], request);
+    end
+    begin
+      intent_t request;
+      request = make_intent(shared, P_XOR_SUB, $urandom, $urandom, CHECK_EXACT);
+      request.at_cycle = start + 1;
+      push(pipe, request);
+    end
+    for (int n = 0; n < STARVE_STREAM; n++) begin
+      intent_t request;
+      int bank;
+      bank = n % 7;
+      if (n == offset) begin
+        bank = 7;
+      end
+      request = make_intent(make_index(SWEEP_GROUP + 2, pipe, bank), P_XOR_SUB, $urandom, $urandom, CHECK_EXACT);
+      request.at_cycle = start + 2 + n;
+      if (n == offset) begin
+        request.key = STARVE_KEY;
+      end
+      push(pipe, request);
+    end
+    wait_idle();
+    if (starve_serial[pipe] >= 0) begin
+      fail($sformatf("pipe%0d response from bank 7 missing after the stream", pipe));
+      starve_serial[pipe] = -1;
+    end
+  endtask
+
+  task automatic run_collector_fairness();
+    for (int p = 0; p < PIPES; p++) begin
+      init_entry(p, make_index(SWEEP_GROUP + 1, 0, 3));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        init_entry(p, make_index(SWEEP_GROUP + 2, p, bank));
+      end
+      wait_idle();
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        collector_trial(p, offset);
+      end
+    end
+  endtask
+
   // reset tests
   task automatic random_start();
     rst_n = 1'b1;
@@ -2355,6 +2618,21 @@ module kaolin_smu_tb;
           "progwrite": run_progwrite();
           "apb": run_apb();
           default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        // bank sweep after the test's own traffic
+        case (test_name)
+          "latency": begin
+            run_collector_fairness();
+            run_sweep(0);
+          end
+          "fixedmap": run_sweep(1);
+          "hot": run_sweep(2);
+          "order": run_sweep(3);
+          "forward": run_sweep(4);
+          "progwrite": run_sweep(5);
+          default: begin
+          end
         endcase
       end
     endcase
