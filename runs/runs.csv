@@ -10,3 +10,4 @@ top-5,2026-12-24,kaolin_smu,global route,-0.355,-129.6,0.047,0,,5061,39698,place
 top-6,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5074,39834,scan_en budget 0; 9 slew misses to 16 ps on strip wires
 top-7,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5075,39843,second repair_design after legalization; no slew misses
 top-8,2026-12-24,kaolin_smu,global route,-0.355,-129.4,0.047,0,,5062,39705,committed constraints with scan_en at 470 ps; every miss starts at scan_en; function +0.292
+top-9,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5075,39843,sign-off func mode holds scan_en; the flow gives it no tester share
