@@ -80,6 +80,7 @@ top-wires: $(TOP)/reports/wires.txt
 # Estimate bank views, from the bank's ports
 TOP_BANK_TOP := $(wildcard rtl/bank/smu_bank.sv)
 $(TOP)/views/bank_ports.json: $(TOP_BANK_TOP) flow/top/bank_ports.tcl
+	@mkdir -p $(dir $@)
 	@$(call run,$(TOP_LOGS)/bank_ports.log,RTL_FILES="rtl/smu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(TOP_BANK_RTL)" STAGE_OUTPUT=$@ $(TOP_YOSYS) flow/top/bank_ports.tcl)
 $(TOP)/views/smu_bank.lef $(TOP)/views/smu_bank_SS.lib &: $(TOP)/views/bank_ports.json flow/top/bank_estimate.py
 	@python3 flow/top/bank_estimate.py $< $(TOP)/views
