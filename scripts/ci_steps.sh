@@ -30,12 +30,12 @@ verdict() {
 
 # function checks at both levels, in the background
 (
-    signoff run signoff/smu_bank.toml --only lock,design,bench,mutants -j 4 --out "$out/bank-function" >"$out/bank-function.txt" 2>&1
+    signoff run signoff/smu_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/bank-function" >"$out/bank-function.txt" 2>&1
     echo $? >"$out/bank-function.rc"
 ) &
 bank_function=$!
 (
-    signoff run signoff/kaolin_smu.toml --only lock,design,bench,mutants -j 4 --out "$out/top-function" >"$out/top-function.txt" 2>&1
+    signoff run signoff/kaolin_smu.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/top-function" >"$out/top-function.txt" 2>&1
     echo $? >"$out/top-function.rc"
 ) &
 top_function=$!
