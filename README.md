@@ -8,10 +8,14 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![placed bank](runs/bank-3.png)
+![placed top](runs/top-8.png)
 
-The placed bank (run bank-3): logic at the west port edge, the eight macros
-as two mirrored pairs a row at the east end.
+The placed top (runs top-8 and top-9, same floorplan): eight bank abstracts in
+two columns, the top logic in the 40 um spine between them, the pipeline pins
+on the west edge and three channels between the bank rows, with the global
+route's congestion laid over it. Inside each bank the logic sits at the port
+edge facing the spine and the eight macros stand as two mirrored pairs a row
+(run bank-3).
 
 ## Status
 
@@ -23,25 +27,33 @@ and `doc/plan.rst` (floorplan, clocks, budgets), the review findings in
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core period at aged SS | 1.176 ns | bank placed WNS +64 ps, TNS 0 (ideal clocks) | bank-3, 1bd45c8 |
-| top placed WNS at aged SS | within 59 ps of the period | +95 ps, TNS 0 (ideal clocks, scan_en budget 0) | top-6 |
-| latency without contention | 12 cycles | 8 cycles | top bench +test=latency |
-| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload |
-| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,206 (22,080 without buffers and ties), 3,887 flops | bank-3 |
-| top cells after synthesis | about 15,000 (size check 45,000) | 13,425, 6,332 flops | top-6 |
-| bank starting utilization | 53% | 53.1% | bank-3 |
-| SLVT share | 32% | 0% at placement, both levels | bank-3, top-6 |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
-| mutants, top bench | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 (pending) | sign-off mutants |
-| insertion, skew, clock slew, IR, DRC, LVS | see the limits | not run yet | |
+| bank placed timing at aged SS | WNS no worse than -59 ps | WNS +64 ps, TNS 0, hold +22 ps (ideal clocks) | bank-3, 1bd45c8 |
+| top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
+| top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
+| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
+| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
+| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,206 (22,080 without buffers and ties), 3,887 flops, QUEUE_DEPTH 4 | bank-3, 1bd45c8 |
+| top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
+| bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
+| bank outline, top die | fixed at RTL freeze | 125.87 x 84.51 um, 302.72 x 376.11 um (not frozen) | bank-3, top-9 |
+| SLVT share | at most 32% | 0% at placement, both levels | bank-3, top-9 |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, 88de1d3 |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (25 of 30 at --seed 2) | sign-off mutants, d5c28af |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
+| insertion, skew, clock slew, IR, DRC, LVS | see the limits | not run yet at sign-off | |
+
+Figures at placement rest on ideal clocks and on the macros' typical-only
+timing view, derated, so they are estimates.
 
 ## Open
 
 - Clock trees, routing, GDS and the full sign-off at both levels.
 - The project's own sign-off scripts (trunk layers, flat timing, clock-pin
   slew, summed IR drop, SLVT share, scan shift, four-state reset simulation).
-- The top bench's mutant score, listed in `signoff/pending`.
+- A second draw of the top's mutants (`--seed 2`) leaves five survivors in the
+  bank's queue and program-write logic and the collector; they need better
+  top-level tests.
 - Both outlines are not frozen yet.
 
 ## Build and test
@@ -55,7 +67,7 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 
     make ci
 
-It runs the sign-off's lock, design, bench and mutant checks at both levels,
+It runs the sign-off's lock, design, bench, mutant and coverage checks at both levels,
 checks that the committed cases are what the model generates, takes the bank
 through placement with the flow's own checks (unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies) and the
