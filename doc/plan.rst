@@ -161,7 +161,39 @@ Sizes
 
 The flop counts follow from the register widths. An ``SDFHx1`` scan flop is
 0.3645 um2, so flops take 1,458 um2 of a bank's cells and 2,187 um2 of the
-top's. The synthesized figures from the trial runs replace these.
+top's.
+
+The first synthesis of the whole bank set ``QUEUE_DEPTH``. We synthesized the
+bank at each depth that the dispatch loop allows (the flow's own script, runs
+bank-3 and its sweep) and kept 4, which comes nearest 24,000 cells. The top
+synthesizes to 18,453 cells (1,232 of them buffers) and 6,332 flops (run
+top-9), so the unit has about 8 x 24,206 + 18,453 = 212,000 cells against the
+plan's 207,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - bank cells
+     - without buffers and ties
+     - flops
+     - area with macros in um2
+   * - 4 (chosen)
+     - 24,206
+     - 22,080
+     - 3,887
+     - 5,357
+   * - 5
+     - 26,196
+     - 23,716
+     - 4,239
+     - 5,599
+   * - 6
+     - 27,612
+     - 25,004
+     - 4,591
+     - 5,819
+
 
 .. list-table::
    :header-rows: 1
