@@ -27,3 +27,4 @@ mutants:
 include model/model.mk
 include flow/bank.mk
 include flow/top.mk
+include scripts/checks.mk

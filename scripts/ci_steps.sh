@@ -46,6 +46,7 @@ step cases make -C model cases-check
 # bank through global placement, with its checks
 step bank-flow make bank-ci
 step floorplan make bank-check-floorplan
+step xprop make check-xprop
 step bank-early signoff run signoff/smu_bank.toml --early build/bank/place/smu_bank.odb -j 4 --out "$out/bank-early"
 
 # top netlist against its constraints

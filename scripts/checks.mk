@@ -1,0 +1,15 @@
+# Project checks beside the sign-off: unknown states after reset, and bank scan shift
+.PHONY: check-xprop check-scan-bank
+
+CHECKS := build/checks
+
+# The databases are not prerequisites, so a check never starts a flow stage.
+# A missing netlist or database fails the check instead.
+check-xprop:
+	python3 scripts/xprop/xprop.py smu_bank --out $(CHECKS)/xprop/smu_bank_rtl
+	python3 scripts/xprop/xprop.py kaolin_smu --out $(CHECKS)/xprop/kaolin_smu_rtl
+	python3 scripts/xprop/xprop.py smu_bank --netlist build/bank/synth/smu_bank.v --out $(CHECKS)/xprop/smu_bank_synth
+
+check-scan-bank:
+	python3 scripts/scan_shift/scan_shift.py --database build/bank/place/smu_bank.odb \
+	  --chains build/bank/scan/chains.txt --out $(CHECKS)/scan/smu_bank
