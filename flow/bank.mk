@@ -1,6 +1,7 @@
-# smu_bank flow. Usage: make bank-place (stages bank-synth, bank-floorplan,
-# bank-pdn, bank-scan, bank-global-place, bank-place), make bank-ci,
-# bank-check-floorplan, bank-abstract, bank-image
+# smu_bank flow. Usage: make bank-views (stages bank-synth, bank-floorplan,
+# bank-pdn, bank-scan, bank-global-place, bank-stitch, bank-place, bank-cts,
+# bank-route, bank-views), make bank-ci, bank-check-floorplan, bank-abstract,
+# bank-image, bank-route-image, bank-signoff
 include flow/common/common.mk
 
 BANK := build/bank
@@ -29,12 +30,32 @@ BANK_MACRO_STRAP_PITCH := 2.7
 
 # Scan
 BANK_SCAN_CHAINS := 12
+BANK_SCAN_CHAIN_LIMIT := 450
 
 # Placement
 BANK_SDC := constraints/smu_bank.sdc
 BANK_PLACE_DENSITY := 0.70
 BANK_PLACE_PAD := 0
 BANK_IMAGE_RESOLUTION := 0.25
+
+# Clock tree
+BANK_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+BANK_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+BANK_CTS_CLUSTER_SIZE := 20
+BANK_CTS_CLUSTER_DIAMETER := 30
+# The macros are clocked this many ps ahead of the flops' mean (late, at SS).
+BANK_MACRO_OFFSET := 60
+BANK_MACRO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+BANK_MACRO_TAP_RADIUS := 80
+BANK_SETUP_MARGIN := 0
+BANK_HOLD_MARGIN := 12
+
+# Routing
+BANK_CLOCK_LAYERS := M5-M6
+BANK_ROUTE_ADJUSTMENT := 0.25
+BANK_ROUTE_END_ITERATION := 10
+# Repair may leave SLVT cells, whose rows need SLVT fill (DPL-0050).
+BANK_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 BANK_ENV = DESIGN=smu_bank BUILD_DIR=$(BANK) $(FLOW_CORNER) \
   RTL_FILES="$(BANK_RTL)" CLOCK_PERIOD_PS=$(BANK_PERIOD_PS) \
@@ -43,27 +64,42 @@ BANK_ENV = DESIGN=smu_bank BUILD_DIR=$(BANK) $(FLOW_CORNER) \
   MACRO_ORIENTATIONS="$(BANK_MACRO_ORIENTATIONS)" ROW_MIN_WIDTH=$(BANK_ROW_MIN_WIDTH) \
   TAP_DISTANCE=$(BANK_TAP_DISTANCE) MAX_ROUTING_LAYER=$(BANK_MAX_ROUTING_LAYER) \
   PDN_STRAP_PITCH=$(BANK_STRAP_PITCH) PDN_MACRO_STRAP_PITCH=$(BANK_MACRO_STRAP_PITCH) \
-  SCAN_CHAINS=$(BANK_SCAN_CHAINS) SDC_FILE=$(BANK_SDC) \
+  SCAN_CHAINS=$(BANK_SCAN_CHAINS) SCAN_CHAIN_LIMIT=$(BANK_SCAN_CHAIN_LIMIT) SDC_FILE=$(BANK_SDC) \
   PLACE_DENSITY=$(BANK_PLACE_DENSITY) PLACE_PAD=$(BANK_PLACE_PAD)
+
+BANK_CTS_ENV = CTS_ROOT_BUFFER=$(BANK_CTS_ROOT_BUFFER) CTS_BUFFERS="$(BANK_CTS_BUFFERS)" \
+  CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
+  MACRO_OFFSET=$(BANK_MACRO_OFFSET) MACRO_CLOCK_BUFFER=$(BANK_MACRO_CLOCK_BUFFER) \
+  MACRO_TAP_RADIUS=$(BANK_MACRO_TAP_RADIUS) SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
+BANK_ROUTE_ENV = CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(BANK_ROUTE_ADJUSTMENT) \
+  ROUTE_END_ITERATION=$(BANK_ROUTE_END_ITERATION) FILL_CELLS="$(BANK_FILL_CELLS)" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 
 BANK_KIT = flow/common/kit.tcl
 BANK_TIMING = $(BANK_SDC) constraints/long_life_grade.tcl
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-place bank-ci bank-check-floorplan bank-abstract bank-image
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-stitch bank-place bank-cts bank-route bank-views bank-signoff bank-ci bank-check-floorplan bank-abstract bank-image bank-route-image
 
 BANK_SYNTH := $(BANK)/synth/smu_bank.v
 BANK_FLOORPLAN := $(BANK)/floorplan/smu_bank.odb
 BANK_PDN := $(BANK)/pdn/smu_bank.odb
 BANK_SCAN := $(BANK)/scan/smu_bank.odb
 BANK_GLOBAL_PLACE := $(BANK)/global_place/smu_bank.odb
+BANK_STITCH := $(BANK)/stitch/smu_bank.odb
+BANK_CHAINS := $(BANK)/scan/chains.txt
 BANK_PLACE := $(BANK)/place/smu_bank.odb
+BANK_CTS := $(BANK)/cts/smu_bank.odb
+BANK_FINAL := $(BANK)/final/smu_bank.odb
+BANK_GDS := $(BANK)/final/smu_bank.gds
 
 bank-synth: $(BANK_SYNTH)
 bank-floorplan: $(BANK_FLOORPLAN)
 bank-pdn: $(BANK_PDN)
 bank-scan: $(BANK_SCAN)
 bank-global-place: $(BANK_GLOBAL_PLACE)
+bank-stitch: $(BANK_STITCH)
 bank-place: $(BANK_PLACE)
+bank-cts: $(BANK_CTS)
+bank-route: $(BANK_GDS)
 
 # Stages
 $(BANK)/synth.stamp: FORCE
@@ -100,12 +136,47 @@ $(BANK_GLOBAL_PLACE): $(BANK)/global_place.stamp
 	@$(call run,$(BANK_LOGS)/global_place.log,$(BANK_ENV) STAGE_INPUT=$(BANK_SCAN) STAGE_OUTPUT=$@ $(OPENROAD) flow/common/global_place.tcl)
 	@cat $(BANK)/reports/global_place.txt
 
-$(BANK)/place.stamp: $(BANK_GLOBAL_PLACE) FORCE
-	@$(STAMP) $@ flow/common/detail_place.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_GLOBAL_PLACE) \
+$(BANK)/stitch.stamp: $(BANK_GLOBAL_PLACE) FORCE
+	@$(STAMP) $@ flow/common/stitch.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_GLOBAL_PLACE) \
+	  chains=$(BANK_SCAN_CHAINS) limit=$(BANK_SCAN_CHAIN_LIMIT)
+$(BANK_STITCH): $(BANK)/stitch.stamp
+	@$(call run,$(BANK_LOGS)/stitch.log,$(BANK_ENV) CHAIN_FILE=$(BANK_CHAINS) STAGE_INPUT=$(BANK_GLOBAL_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/common/stitch.tcl)
+	@cat $(BANK)/reports/stitch.txt
+
+$(BANK)/place.stamp: $(BANK_STITCH) FORCE
+	@$(STAMP) $@ flow/common/detail_place.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_STITCH) \
 	  layer=$(BANK_MAX_ROUTING_LAYER)
 $(BANK_PLACE): $(BANK)/place.stamp
-	@$(call run,$(BANK_LOGS)/place.log,$(BANK_ENV) STAGE_INPUT=$(BANK_GLOBAL_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/common/detail_place.tcl)
+	@$(call run,$(BANK_LOGS)/place.log,$(BANK_ENV) STAGE_INPUT=$(BANK_STITCH) STAGE_OUTPUT=$@ $(OPENROAD) flow/common/detail_place.tcl)
 	@cat $(BANK)/reports/place.txt $(BANK)/reports/place_cells.txt
+
+$(BANK)/cts.stamp: $(BANK_PLACE) FORCE
+	@$(STAMP) $@ flow/bank/cts.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_PLACE) \
+	  root=$(BANK_CTS_ROOT_BUFFER) buffers="$(BANK_CTS_BUFFERS)" cluster=$(BANK_CTS_CLUSTER_SIZE)/$(BANK_CTS_CLUSTER_DIAMETER) \
+	  offset=$(BANK_MACRO_OFFSET) macro_buffer=$(BANK_MACRO_CLOCK_BUFFER) radius=$(BANK_MACRO_TAP_RADIUS) \
+	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
+$(BANK_CTS): $(BANK)/cts.stamp
+	@$(call run,$(BANK_LOGS)/cts.log,$(BANK_ENV) $(BANK_CTS_ENV) STAGE_INPUT=$(BANK_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/bank/cts.tcl)
+	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt
+
+$(BANK)/route.stamp: $(BANK_CTS) FORCE
+	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
+	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
+	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
+$(BANK_FINAL): $(BANK)/route.stamp
+	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(OPENROAD) flow/bank/route.tcl)
+	@cat $(BANK)/reports/route.txt
+
+# The register file has no layout in the platform, so its cell is let
+# through the merge empty and sign-off reads it as a black box.
+BANK_STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_STREAM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BANK_GDS): $(BANK_FINAL) flow/common/stream.py
+	@$(call run,$(BANK_LOGS)/stream.log,taskset -c $(FLOW_CPUS) klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(BANK)/final/smu_bank.def -rd lef_files="$(BANK_STREAM_LEFS)" -rd gds_files="$(BANK_STREAM_GDS)" \
+	  -rd design=smu_bank -rd allow_empty=fakeregfile_128x64 -rd out_file=$@ -r flow/common/stream.py)
+	@tail -n 2 $(BANK_LOGS)/stream.log
 
 # Landing checks, through global placement
 bank-ci: $(BANK_GLOBAL_PLACE)
@@ -134,3 +205,21 @@ $(BANK_VIEW_DIR)/smu_bank_%.lib: $(BANK)/abstract.stamp
 # Layout picture
 bank-image: $(BANK_PLACE)
 	@$(call run,$(BANK_LOGS)/image.log,$(BANK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BANK_PLACE) IMAGE_FILE=$(BANK)/place.png IMAGE_RESOLUTION=$(BANK_IMAGE_RESOLUTION) $(OPENROAD) flow/common/layout_image.tcl)
+bank-route-image: $(BANK_FINAL)
+	@$(call run,$(BANK_LOGS)/route_image.log,$(BANK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BANK_FINAL) IMAGE_FILE=$(BANK)/final.png IMAGE_RESOLUTION=$(BANK_IMAGE_RESOLUTION) $(OPENROAD) flow/common/layout_image.tcl)
+
+# Views of the routed bank for the top, one session a corner
+BANK_ROUTED_VIEW_DIR := $(BANK)/views
+BANK_ROUTED_VIEWS := $(BANK_ROUTED_VIEW_DIR)/smu_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_ROUTED_VIEW_DIR)/smu_bank_$(corner).lib)
+bank-views: $(BANK_ROUTED_VIEWS)
+$(BANK_ROUTED_VIEW_DIR)/smu_bank.lef: $(BANK_ROUTED_VIEW_DIR)/smu_bank_SS.lib
+$(BANK)/views.stamp: $(BANK_FINAL) FORCE
+	@$(STAMP) $@ flow/common/views.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_FINAL) $(BANK)/final/smu_bank.spef
+$(BANK_ROUTED_VIEW_DIR)/smu_bank_%.lib: $(BANK)/views.stamp
+	@mkdir -p $(BANK_ROUTED_VIEW_DIR)
+	@$(call run,$(BANK_LOGS)/views_$*.log,$(BANK_ENV) SIGNOFF_CORNER=$* VIEW_CORNER=$* VIEW_DIR=$(BANK_ROUTED_VIEW_DIR) SPEF_FILE=$(BANK)/final/smu_bank.spef STAGE_INPUT=$(BANK_FINAL) $(OPENROAD) flow/common/views.tcl)
+
+# Sign-off of the routed bank
+BANK_SIGNOFF_GROUPS ?= logic,timing,layout,decks
+bank-signoff: $(BANK_GDS) $(BANK_ROUTED_VIEWS)
+	taskset -c $(FLOW_CPUS) signoff run signoff/smu_bank.toml -j $(FLOW_THREADS) --only $(BANK_SIGNOFF_GROUPS) --out build/signoff/smu_bank

@@ -11,3 +11,6 @@ top-6,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5074,39834,scan_en b
 top-7,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5075,39843,second repair_design after legalization; no slew misses
 top-8,2026-12-24,kaolin_smu,global route,-0.355,-129.4,0.047,0,,5062,39705,committed constraints with scan_en at 470 ps; every miss starts at scan_en; function +0.292
 top-9,2026-12-24,kaolin_smu,global route,0.095,0.0,0.040,0,,5075,39843,sign-off func mode holds scan_en; the flow gives it no tester share
+bank-4,2026-12-24,smu_bank,clock tree,0.0045,0.0,0.008,,,6405,33569,chains stitched by location; macro gates on trunk taps 61 ps early at SS; 4788 hold buffers
+bank-5,2026-12-24,smu_bank,detailed route (stopped),,,,0,,,,global route clean; detailed route at 243 markers after 13 passes and 60 min; stopped
+bank-6,2026-12-24,smu_bank,detailed route (fill failed),,,,0,260,,,router bounded to 10 passes; 260 markers; fill stopped on DPL-0050 (no SLVT fillers); no database written
