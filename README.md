@@ -20,14 +20,17 @@ edge facing the spine and the eight macros stand as two mirrored pairs a row
 ## Status
 
 This is the trial netlist: both levels are synthesized at full size and placed
-on the designed floorplan. Nothing is routed at the top, and nothing is signed
-off. The specification is in `doc/interface.rst` (ports, registers, outcomes)
+on the designed floorplan, and the bank has its scan chains and clock tree.
+Nothing is routed yet, nothing is signed off, and the RTL is not frozen. The
+figures below come from the runs in `runs/` (table `runs/runs.csv`) and the
+sign-off's function checks, at the commits named. The specification is in `doc/interface.rst` (ports, registers, outcomes)
 and `doc/plan.rst` (floorplan, clocks, budgets), the review findings in
 `doc/design_review.rst`, and the models in `doc/models.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | bank placed timing at aged SS | WNS no worse than -59 ps | WNS +64 ps, TNS 0, hold +22 ps (ideal clocks) | bank-3, 1bd45c8 |
+| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | bank flops at 320 ps mean (288 to 353), macros 61 ps ahead; after repair WNS +4.5 ps, hold +8 ps (estimated wires) | bank-4, da80790 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
@@ -48,9 +51,17 @@ timing view, derated, so they are estimates.
 
 ## Open
 
-- Clock trees, routing, GDS and the full sign-off at both levels.
-- The project's own sign-off scripts (trunk layers, flat timing, clock-pin
-  slew, summed IR drop, SLVT share, scan shift, four-state reset simulation).
+- Routing, GDS and the full sign-off at both levels, and the top's clock tree.
+  The bank's first detailed route stopped at 260 markers after 10 passes and
+  its fill on missing SLVT fillers (runs bank-5 and bank-6); the fill list is
+  corrected but not rerun.
+- The bank's router gives every clock net the trunk's M5 and M6, so the
+  leaves are not yet on lower layers as the plan says.
+- The project's own sign-off scripts for trunk layers, flat timing, clock-pin
+  slew, summed IR drop and SLVT share. The four-state reset simulation
+  (`make check-xprop`, both levels' RTL and the bank's netlist) and the bank's
+  scan-shift simulation (`make check-scan-bank`, on the placed bank) pass and
+  run in CI; the top's chains are not stitched yet.
 - A second draw of the top's mutants (`--seed 2`) leaves five survivors in the
   bank's queue and program-write logic and the collector; they need better
   top-level tests.
