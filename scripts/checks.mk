@@ -13,3 +13,15 @@ check-xprop:
 check-scan-bank:
 	python3 scripts/scan_shift/scan_shift.py --database build/bank/place/smu_bank.odb \
 	  --chains build/bank/scan/chains.txt --out $(CHECKS)/scan/smu_bank
+
+# SLVT share of each placed level
+.PHONY: check-slvt-bank check-slvt-top
+check-slvt-bank:
+	@mkdir -p $(CHECKS)
+	DATABASE=build/bank/place/smu_bank.odb openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_bank.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_bank.log; exit 1; }
+	@tail -n 1 $(CHECKS)/slvt_bank.log
+
+check-slvt-top:
+	@mkdir -p $(CHECKS)
+	DATABASE=build/top/place/kaolin_smu.odb openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_top.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_top.log; exit 1; }
+	@tail -n 1 $(CHECKS)/slvt_top.log

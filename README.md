@@ -40,7 +40,7 @@ and `doc/plan.rst` (floorplan, clocks, budgets), the review findings in
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
 | bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
 | bank outline, top die | fixed at RTL freeze | 125.87 x 84.51 um, 302.72 x 376.11 um (not frozen) | bank-3, top-9 |
-| SLVT share | at most 32% | 0% at placement, both levels | bank-3, top-9 |
+| SLVT share | at most 32% | 0.00% placed at both levels, 0.01% (3 cells) after the bank's tree | check-slvt on bank-4, top-9 |
 | mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, 88de1d3 |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (25 of 30 at --seed 2) | sign-off mutants, d5c28af |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
@@ -58,7 +58,8 @@ timing view, derated, so they are estimates.
 - The bank's router gives every clock net the trunk's M5 and M6, so the
   leaves are not yet on lower layers as the plan says.
 - The project's own sign-off scripts for trunk layers, flat timing, clock-pin
-  slew, summed IR drop and SLVT share. The four-state reset simulation
+  slew and summed IR drop. The SLVT share (`make check-slvt-bank`,
+  `check-slvt-top`) is counted on the placed levels and runs in CI for the bank. The four-state reset simulation
   (`make check-xprop`, both levels' RTL and the bank's netlist) and the bank's
   scan-shift simulation (`make check-scan-bank`, on the placed bank) pass and
   run in CI; the top's chains are not stitched yet.
