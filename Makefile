@@ -27,4 +27,5 @@ mutants:
 include model/model.mk
 include flow/bank.mk
 include flow/top.mk
+include flow/handoff.mk
 include scripts/checks.mk

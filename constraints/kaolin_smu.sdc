@@ -24,7 +24,11 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 source [file join $constraints_dir long_life_grade.tcl]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views are written with ::sdc_port_drivers at 0, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # pipeline links

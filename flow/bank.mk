@@ -53,9 +53,12 @@ BANK_HOLD_MARGIN := 12
 # Routing
 BANK_CLOCK_LAYERS := M5-M6
 BANK_ROUTE_ADJUSTMENT := 0.25
-BANK_ROUTE_END_ITERATION := 10
+BANK_ROUTE_END_ITERATION := 20
 # Repair may leave SLVT cells, whose rows need SLVT fill (DPL-0050).
 BANK_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ECO on the routed bank
+BANK_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 BANK_ENV = DESIGN=smu_bank BUILD_DIR=$(BANK) $(FLOW_CORNER) \
   RTL_FILES="$(BANK_RTL)" CLOCK_PERIOD_PS=$(BANK_PERIOD_PS) \
@@ -77,7 +80,7 @@ BANK_ROUTE_ENV = CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(BANK_ROUTE
 BANK_KIT = flow/common/kit.tcl
 BANK_TIMING = $(BANK_SDC) constraints/long_life_grade.tcl
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-stitch bank-place bank-cts bank-route bank-views bank-signoff bank-ci bank-check-floorplan bank-abstract bank-image bank-route-image
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-stitch bank-place bank-cts bank-route bank-eco bank-views bank-signoff bank-ci bank-check-floorplan bank-abstract bank-image bank-route-image
 
 BANK_SYNTH := $(BANK)/synth/smu_bank.v
 BANK_FLOORPLAN := $(BANK)/floorplan/smu_bank.odb
@@ -88,6 +91,7 @@ BANK_STITCH := $(BANK)/stitch/smu_bank.odb
 BANK_CHAINS := $(BANK)/scan/chains.txt
 BANK_PLACE := $(BANK)/place/smu_bank.odb
 BANK_CTS := $(BANK)/cts/smu_bank.odb
+BANK_ROUTED := $(BANK)/routed/smu_bank.odb
 BANK_FINAL := $(BANK)/final/smu_bank.odb
 BANK_GDS := $(BANK)/final/smu_bank.gds
 
@@ -99,7 +103,8 @@ bank-global-place: $(BANK_GLOBAL_PLACE)
 bank-stitch: $(BANK_STITCH)
 bank-place: $(BANK_PLACE)
 bank-cts: $(BANK_CTS)
-bank-route: $(BANK_GDS)
+bank-route: $(BANK_ROUTED)
+bank-eco: $(BANK_GDS)
 
 # Stages
 $(BANK)/synth.stamp: FORCE
@@ -163,9 +168,20 @@ $(BANK)/route.stamp: $(BANK_CTS) FORCE
 	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
 	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
-$(BANK_FINAL): $(BANK)/route.stamp
-	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(OPENROAD) flow/bank/route.tcl)
+$(BANK_ROUTED): $(BANK)/route.stamp
+	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route.tcl)
 	@cat $(BANK)/reports/route.txt
+
+# The route stage keeps its database before fill, which the ECO starts from.
+$(BANK)/eco.stamp: $(BANK_ROUTED) FORCE
+	@$(STAMP) $@ flow/bank/eco.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef \
+	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
+	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
+$(BANK_FINAL): $(BANK)/eco.stamp
+	@$(call run,$(BANK_LOGS)/eco.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/routed/smu_bank.spef \
+	  PORT_BUFFER=$(BANK_PORT_BUFFER) STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/eco.tcl)
+	@cat $(BANK)/reports/eco.txt
 
 # The register file has no layout in the platform, so its cell is let
 # through the merge empty and sign-off reads it as a black box.

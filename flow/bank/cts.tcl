@@ -168,9 +168,10 @@ foreach {gate macro_pin} $macro_gates {
 close $tap_report
 
 # Trunk rule
-# The trunk nets get double width and spacing, and the route stage keeps
-# them on M5 and M6.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# The trunk nets get double spacing, and the route stage keeps them on M5
+# and M6. Double width is left out because M5 and M6 allow rectangles only,
+# and the wide wires left 255 RECTONLY markers at their vias after routing.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk [trunk_nets $root_net]
 foreach net $trunk {

@@ -3,11 +3,14 @@ ifndef FLOW_COMMON_MK
 FLOW_COMMON_MK := 1
 
 # Every tool run is pinned to the same cores and thread count, so that
-# runs repeat exactly.
+# runs repeat exactly. Detailed routing, the longest stage, has two more.
 FLOW_CPUS ?= 0-5
 FLOW_THREADS ?= 6
+ROUTE_CPUS ?= 0-7
+ROUTE_THREADS ?= 8
 YOSYS = TMPDIR=/tmp TERM=xterm taskset -c $(FLOW_CPUS) yosys -c
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -threads $(FLOW_THREADS) -no_init -exit
+ROUTE_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS) -no_init -exit
 STAMP = flow/common/stamp.sh
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 

@@ -1,7 +1,12 @@
 # Abstract and timing view of a routed level for the level above, one corner a session
 source flow/common/kit.tcl
 set corner $::env(VIEW_CORNER)
-read_kit_libraries $corner
+if {[info exists ::env(BANK_VIEWS)]} {
+  source flow/top/views.tcl
+  read_top_libraries $corner
+} else {
+  read_kit_libraries $corner
+}
 read_db $::env(STAGE_INPUT)
 read_spef $::env(SPEF_FILE)
 
