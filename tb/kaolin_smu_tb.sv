@@ -73,6 +73,7 @@ module kaolin_smu_tb;
     logic [31:0] expected;
     int          tag;
     int          key;
+    int          group;
   } intent_t;
 
   typedef struct {
@@ -84,6 +85,7 @@ module kaolin_smu_tb;
     int          sent_cycle;
     int          serial;
     int          key;
+    int          group;
   } pending_t;
 
   typedef struct {
@@ -411,6 +413,10 @@ module kaolin_smu_tb;
   int starve_overtaken [PIPES];
   event core_tick;
 
+  // Members of one merged group are granted together, so they answer in one cycle.
+  int group_cycle [int];
+  int group_serial = 0;
+
   task automatic clear_pipelines();
     for (int p = 0; p < PIPES; p++) begin
       for (int t = 0; t < TAGS; t++) begin
@@ -483,6 +489,14 @@ module kaolin_smu_tb;
       default: begin
       end
     endcase
+    if (entry.group >= 0) begin
+      if (!group_cycle.exists(entry.group)) begin
+        group_cycle[entry.group] = cycle;
+      end else if (group_cycle[entry.group] != cycle) begin
+        fail($sformatf("pipe%0d tag %02h to entry %04h answered in cycle %0d, not with its merge group in cycle %0d",
+                       pipe, tag, entry.index, cycle, group_cycle[entry.group]));
+      end
+    end
     if (starve_serial[pipe] >= 0) begin
       if (entry.serial == starve_serial[pipe]) begin
         starve_serial[pipe] = -1;
@@ -530,6 +544,7 @@ module kaolin_smu_tb;
     entry.sent_cycle = cycle;
     entry.serial = serial_counter++;
     entry.key = request.key;
+    entry.group = request.group;
     case (request.check)
       CHECK_EXACT: begin
         if (!entry_known[request.index] && sets_both_halves(word)) begin
@@ -782,6 +797,7 @@ module kaolin_smu_tb;
     request.expected = '0;
     request.tag = -1;
     request.key = 0;
+    request.group = -1;
     return request;
   endfunction
 
@@ -2331,6 +2347,140 @@ module kaolin_smu_tb;
     end
   endtask
 
+  // A gapless stream from one bank against one response held back two cycles by a same-entry order.
+  // The collector must still take the held response while the stream bank offers in every cycle.
+  localparam int HELD_GROUP = SWEEP_GROUP + 3;
+  localparam int COLLECTOR_STREAM = 48;
+
+  task automatic collector_stream(input int pipe, input int stream_bank, input int held_bank);
+    logic [12:0] held;
+    int start;
+    held = make_index(HELD_GROUP, 0, held_bank);
+    start = cycle + 6;
+    for (int step = 1; step <= 2; step++) begin
+      intent_t request;
+      request = make_intent(held, P_SET_BOTH, $urandom, $urandom, CHECK_EXACT);
+      request.at_cycle = start;
+      push((pipe + step) % PIPES, request);
+    end
+    begin
+      intent_t request;
+      request = make_intent(held, P_XOR_SUB, $urandom, $urandom, CHECK_EXACT);
+      request.at_cycle = start + 1;
+      request.key = STARVE_KEY;
+      push(pipe, request);
+    end
+    for (int n = 0; n < COLLECTOR_STREAM; n++) begin
+      intent_t request;
+      request = make_intent(make_index(SWEEP_GROUP + 2, pipe, stream_bank), P_XOR_SUB, $urandom, $urandom,
+                            CHECK_EXACT);
+      request.at_cycle = start + 2 + n;
+      push(pipe, request);
+    end
+    wait_idle();
+    if (starve_serial[pipe] >= 0) begin
+      fail($sformatf("pipe%0d response from bank %0d missing after a stream from bank %0d", pipe, held_bank,
+                     stream_bank));
+      starve_serial[pipe] = -1;
+    end
+  endtask
+
+  task automatic run_collector_streams();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      init_entry(bank % PIPES, make_index(HELD_GROUP, 0, bank));
+    end
+    wait_idle();
+    for (int p = 0; p < PIPES; p++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        collector_stream(p, bank, (bank + 3 + 2 * p) % BANKS);
+      end
+    end
+  endtask
+
+  // merge streams
+  // All four pipelines send the same sequence of groups to one bank: a merge group on a shared entry,
+  // or single updates on each pipeline's own entry. Single groups keep the port queues full, and
+  // program writes land while requests are captured, held in full port registers and queued. The mixed
+  // patterns never send three merge groups in a row, so every port still holds its next request when
+  // its head leaves, and the members of a merge group become heads together.
+  localparam int STREAM_GROUP = SWEEP_GROUP + 4;
+  localparam int STREAM_MERGE = 11;
+  localparam int STREAM_SINGLE = P_XOR_SUB;
+
+  bit stream_on = 1'b0;
+  int stream_pattern = 0;
+  int stream_bank = 0;
+  int stream_count = 0;
+
+  task automatic push_stream_group();
+    bit single;
+    int key;
+    case (stream_pattern)
+      1: single = stream_count % 3 == 0;
+      2: single = stream_count % 2 == 0;
+      3: single = stream_count % 3 != 2;
+      default: single = 1'b0;
+    endcase
+    key = -1;
+    if (!single) begin
+      key = group_serial;
+      group_serial++;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      intent_t request;
+      logic [12:0] index;
+      logic [31:0] opa;
+      logic [31:0] opb;
+      index = single ? make_index(STREAM_GROUP, p, stream_bank) : make_index(STREAM_GROUP + 1, stream_count % 4, stream_bank);
+      opa = 32'(stream_count) * 32'h9E37_79B1 ^ 32'(p + 1) * 32'h85EB_CA6B;
+      opb = ~opa;
+      request = make_intent(index, single ? STREAM_SINGLE : STREAM_MERGE, opa, opb, CHECK_EXACT);
+      request.group = key;
+      push(p, request);
+    end
+    stream_count++;
+  endtask
+
+  initial begin
+    forever begin
+      @(core_tick);
+      while (stream_on && intents[0].size() < 6 && intents[PIPES - 1].size() < 6) begin
+        push_stream_group();
+      end
+    end
+  end
+
+  task automatic run_merge_streams();
+    int written [4];
+    written = '{STREAM_MERGE ^ 1, STREAM_MERGE ^ 2, STREAM_MERGE ^ 4, STREAM_MERGE ^ 8};
+    load_program(P_SET_BOTH, standard_program(P_SET_BOTH));
+    load_program(STREAM_SINGLE, standard_program(P_XOR_SUB));
+    load_program(STREAM_MERGE, program_word(0, 0, 0, UPD_ADD, 0, UPD_KEEP, 0, 0, 0, RET_OLD_HI));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        init_entry(p, make_index(STREAM_GROUP, p, bank));
+        init_entry(p, make_index(STREAM_GROUP + 1, p, bank));
+      end
+    end
+    wait_idle();
+
+    // Each write differs from the merge slot in one bit of the program number.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        stream_bank = bank;
+        stream_pattern = pattern;
+        stream_count = 0;
+        stream_on = 1'b1;
+        tick(24);
+        foreach (written[i]) begin
+          load_program(written[i], effective_program(written[i]));
+        end
+        stream_on = 1'b0;
+        wait_idle();
+      end
+    end
+  endtask
+
   // reset tests
   task automatic random_start();
     rst_n = 1'b1;
@@ -2624,13 +2774,17 @@ module kaolin_smu_tb;
         case (test_name)
           "latency": begin
             run_collector_fairness();
+            run_collector_streams();
             run_sweep(0);
           end
           "fixedmap": run_sweep(1);
           "hot": run_sweep(2);
           "order": run_sweep(3);
           "forward": run_sweep(4);
-          "progwrite": run_sweep(5);
+          "progwrite": begin
+            run_sweep(5);
+            run_merge_streams();
+          end
           default: begin
           end
         endcase
