@@ -2195,12 +2195,13 @@ module kaolin_smu_tb;
     return shadow[31:0];
   endfunction
 
-  task automatic sweep_group(input int role, input int bank, input int members, input int at);
+  task automatic sweep_group(input int role, input int bank, input int members, input int at, input bit timed);
     logic [12:0] index;
     logic [31:0] word;
     int pipes [$];
     int span;
     int style;
+    int key;
     index = make_index(SWEEP_GROUP, 0, bank);
     word = effective_program(sweep_slot(role));
     for (int p = 0; p < PIPES; p++) begin
@@ -2214,12 +2215,21 @@ module kaolin_smu_tb;
     if ($urandom_range(7) == 0) begin
       style = $urandom_range(2);
     end
+
+    // In a round of merge roles alone every group answers in one cycle, so no two groups meet in a
+    // collector and each group's members answer together.
+    key = -1;
+    if (timed) begin
+      key = group_serial;
+      group_serial++;
+    end
     foreach (pipes[i]) begin
       intent_t request;
       logic [95:0] outcome;
       request = make_intent(index, sweep_slot(role), sweep_operand(sweep_anchor(role, sweep_shadow[bank]), span, style),
                             sweep_operand(sweep_anchor(role, sweep_shadow[bank]), span, style), CHECK_EXACT);
       request.at_cycle = at;
+      request.group = key;
       push(pipes[i], request);
       outcome = apply_program(word, sweep_shadow[bank], request.opa, request.opb);
       sweep_shadow[bank] = outcome[95:32];
@@ -2230,16 +2240,22 @@ module kaolin_smu_tb;
   task automatic sweep_round(input int roles [$], input int members, input int repeats);
     int order [$];
     int start;
+    bit timed;
+    timed = 1'b1;
     foreach (roles[i]) begin
       for (int count = 0; count < repeats; count++) begin
         order.push_back(roles[i]);
+      end
+      if (roles[i] >= SWEEP_SET_ROLE) begin
+        timed = 1'b0;
       end
     end
     order.shuffle();
     start = cycle + 6;
     foreach (order[i]) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        sweep_group(order[i], bank, members > 0 ? members : $urandom_range(2, PIPES), start + BANKS * i + bank);
+        sweep_group(order[i], bank, members > 0 ? members : $urandom_range(2, PIPES), start + BANKS * i + bank,
+                    timed);
       end
     end
     wait_idle();
@@ -2636,6 +2652,65 @@ module kaolin_smu_tb;
     entry_check(index);
   endtask
 
+  // core resets with full bank queues
+  localparam int LOAD_GROUP = 210;
+  localparam int LOAD_CYCLES = 30;
+  localparam int BANK_STREAM = 32;
+
+  // Pipes 0 and 1 send to one entry of bank_a, pipes 2 and 3 to one entry of bank_b. Each bank
+  // retires one a cycle, so the four queues and their counters at the top are full when rst_n falls.
+  // Every program is unloaded after the first reset, and an unloaded program changes no entry, so
+  // the entries stay known.
+  task automatic reset_under_load(input int bank_a, input int bank_b);
+    logic [12:0] hot [PIPES];
+    for (int p = 0; p < PIPES; p++) begin
+      hot[p] = (p < 2) ? make_index(LOAD_GROUP, 0, bank_a) : make_index(LOAD_GROUP, 2, bank_b);
+    end
+    for (int n = 0; n < LOAD_CYCLES; n++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (intents[p].size() < 2) begin
+          push(p, make_intent(hot[p], P_UNLOADED, $urandom, $urandom, entry_known[hot[p]] ? CHECK_EXACT : CHECK_ANY));
+        end
+      end
+      tick(1);
+    end
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_idle();
+
+    // One request a cycle into one bank takes every credit of the dispatch loop, so a queue counter
+    // that the reset left short shows as a request without a credit.
+    for (int phase = 0; phase < 2; phase++) begin
+      int start;
+      start = cycle + 6;
+      for (int p = phase; p < PIPES; p += 2) begin
+        logic [12:0] index;
+        index = make_index(LOAD_GROUP + 1, p, (p < 2) ? bank_a : bank_b);
+        for (int n = 0; n < BANK_STREAM; n++) begin
+          intent_t request;
+          request = make_intent(index, P_UNLOADED, $urandom, $urandom, entry_known[index] ? CHECK_EXACT : CHECK_ANY);
+          request.at_cycle = start + n;
+          push(p, request);
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
+  // every bank of every pipeline
+  task automatic resets_under_load();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      init_entry(0, make_index(LOAD_GROUP, 0, bank));
+      init_entry(2, make_index(LOAD_GROUP, 2, bank));
+      for (int p = 0; p < PIPES; p++) begin
+        init_entry(p, make_index(LOAD_GROUP + 1, p, bank));
+      end
+    end
+    wait_idle();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      reset_under_load(bank, (bank + 3) % BANKS);
+    end
+  endtask
+
   task automatic run_resets(input bit core, input bit apb);
     bit done;
 
@@ -2705,6 +2780,7 @@ module kaolin_smu_tb;
     end
     if (core) begin
       long_core_reset();
+      resets_under_load();
     end
   endtask
 
