@@ -134,7 +134,8 @@ be clocked balanced to that arrival (Kaolin-SMU plan, Port timing reference).
 
 Responses carry no flow control. While ``pipe{p}_rsp_valid`` is low,
 ``pipe{p}_rsp_data`` and ``pipe{p}_rsp_tag`` keep the values of the last
-response.
+response. A core reset ends that, so from ``rst_n`` falling until the first
+response after the reset, data and tag are undefined.
 
 Pipeline link
 -------------
