@@ -46,6 +46,7 @@ BANK_CTS_CLUSTER_DIAMETER := 30
 # The macros are clocked this many ps ahead of the flops' mean (late, at SS).
 BANK_MACRO_OFFSET := 60
 BANK_MACRO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+BANK_MACRO_TAP_BUFFER := BUFx6f_ASAP7_75t_L
 BANK_MACRO_TAP_RADIUS := 80
 BANK_SETUP_MARGIN := 0
 BANK_HOLD_MARGIN := 12
@@ -72,7 +73,7 @@ BANK_ENV = DESIGN=smu_bank BUILD_DIR=$(BANK) $(FLOW_CORNER) \
 
 BANK_CTS_ENV = CTS_ROOT_BUFFER=$(BANK_CTS_ROOT_BUFFER) CTS_BUFFERS="$(BANK_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
-  MACRO_OFFSET=$(BANK_MACRO_OFFSET) MACRO_CLOCK_BUFFER=$(BANK_MACRO_CLOCK_BUFFER) \
+  MACRO_OFFSET=$(BANK_MACRO_OFFSET) MACRO_CLOCK_BUFFER=$(BANK_MACRO_CLOCK_BUFFER) MACRO_TAP_BUFFER=$(BANK_MACRO_TAP_BUFFER) \
   MACRO_TAP_RADIUS=$(BANK_MACRO_TAP_RADIUS) SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 BANK_ROUTE_ENV = CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(BANK_ROUTE_ADJUSTMENT) \
   ROUTE_END_ITERATION=$(BANK_ROUTE_END_ITERATION) FILL_CELLS="$(BANK_FILL_CELLS)" SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
@@ -158,7 +159,7 @@ $(BANK_PLACE): $(BANK)/place.stamp
 $(BANK)/cts.stamp: $(BANK_PLACE) FORCE
 	@$(STAMP) $@ flow/bank/cts.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_PLACE) \
 	  root=$(BANK_CTS_ROOT_BUFFER) buffers="$(BANK_CTS_BUFFERS)" cluster=$(BANK_CTS_CLUSTER_SIZE)/$(BANK_CTS_CLUSTER_DIAMETER) \
-	  offset=$(BANK_MACRO_OFFSET) macro_buffer=$(BANK_MACRO_CLOCK_BUFFER) radius=$(BANK_MACRO_TAP_RADIUS) \
+	  offset=$(BANK_MACRO_OFFSET) macro_buffer=$(BANK_MACRO_CLOCK_BUFFER) tap_buffer=$(BANK_MACRO_TAP_BUFFER) radius=$(BANK_MACRO_TAP_RADIUS) \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
 $(BANK_CTS): $(BANK)/cts.stamp
 	@$(call run,$(BANK_LOGS)/cts.log,$(BANK_ENV) $(BANK_CTS_ENV) STAGE_INPUT=$(BANK_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/bank/cts.tcl)
@@ -172,16 +173,35 @@ $(BANK_ROUTED): $(BANK)/route.stamp
 	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route.tcl)
 	@cat $(BANK)/reports/route.txt
 
-# The route stage keeps its database before fill, which the ECO starts from.
+# ECO rounds on the routed bank. The first starts from the route stage's
+# database before fill, and each later one from the round before. A last
+# stage takes the drivers that repair_design leaves over the slew limit.
+BANK_ECO := $(BANK)/eco/smu_bank.odb
+BANK_ECO2 := $(BANK)/eco2/smu_bank.odb
+BANK_ECO_SETTINGS = clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) \
+  fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
+BANK_ECO_RUN = $(BANK_ENV) $(BANK_ROUTE_ENV) PORT_BUFFER=$(BANK_PORT_BUFFER) $(ROUTE_OPENROAD) flow/bank/eco.tcl
 $(BANK)/eco.stamp: $(BANK_ROUTED) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
-	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef \
-	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
-	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
-$(BANK_FINAL): $(BANK)/eco.stamp
-	@$(call run,$(BANK_LOGS)/eco.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/routed/smu_bank.spef \
-	  PORT_BUFFER=$(BANK_PORT_BUFFER) STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/eco.tcl)
-	@cat $(BANK)/reports/eco.txt
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef $(BANK_ECO_SETTINGS)
+$(BANK_ECO): $(BANK)/eco.stamp
+	@$(call run,$(BANK_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(BANK)/routed/smu_bank.spef \
+	  STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
+	@cat $(BANK)/reports/eco1.txt
+$(BANK)/eco2.stamp: $(BANK_ECO) FORCE
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	  $(BANK_ECO) $(BANK)/eco/smu_bank.spef $(BANK_ECO_SETTINGS)
+$(BANK_ECO2): $(BANK)/eco2.stamp
+	@$(call run,$(BANK_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(BANK)/eco/smu_bank.spef \
+	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
+	@cat $(BANK)/reports/eco2.txt
+$(BANK)/eco_slew.stamp: $(BANK_ECO2) FORCE
+	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS)
+$(BANK_FINAL): $(BANK)/eco_slew.stamp
+	@$(call run,$(BANK_LOGS)/eco_slew.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/eco2/smu_bank.spef \
+	  STAGE_INPUT=$(BANK_ECO2) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/eco_slew.tcl)
+	@cat $(BANK)/reports/eco_slew.txt
 
 # The register file has no layout in the platform, so its cell is let
 # through the merge empty and sign-off reads it as a black box.

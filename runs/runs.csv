@@ -15,3 +15,4 @@ bank-4,2026-12-24,smu_bank,clock tree,0.0045,0.0,0.008,,,6405,33569,chains stitc
 bank-5,2026-12-24,smu_bank,detailed route (stopped),,,,0,,,,global route clean; detailed route at 243 markers after 13 passes and 60 min; stopped
 bank-6,2026-12-24,smu_bank,detailed route (fill failed),,,,0,260,,,router bounded to 10 passes; 260 markers; fill stopped on DPL-0050 (no SLVT fillers); no database written
 bank-7,2026-12-24,smu_bank,detailed route and fill,-0.0042,-0.0067,0.0064,0,0,6439,33996,trunk rule double spacing only; router converged in 8 passes; sign-off fails slew (41 pins) port buffers (25) and setup -4.2 ps
+bank-8,2026-12-24,smu_bank,ECO and sign-off,0.0054,0.0,0.0127,0,0,6443,34038,clock pin and macro tap buffers; two ECO rounds and a slew stage on the routed bank; SIGNOFF PASS (hold at FF from sign-off); trunk check fails on 16 M4 steps

@@ -16,12 +16,14 @@ check-scan-bank:
 
 # SLVT share of each placed level
 .PHONY: check-slvt-bank check-slvt-top
+SLVT_BANK_DB ?= build/bank/place/smu_bank.odb
+SLVT_TOP_DB ?= build/top/place/kaolin_smu.odb
 check-slvt-bank:
 	@mkdir -p $(CHECKS)
-	DATABASE=build/bank/place/smu_bank.odb openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_bank.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_bank.log; exit 1; }
+	DATABASE=$(SLVT_BANK_DB) openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_bank.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_bank.log; exit 1; }
 	@tail -n 1 $(CHECKS)/slvt_bank.log
 
 check-slvt-top:
 	@mkdir -p $(CHECKS)
-	DATABASE=build/top/place/kaolin_smu.odb openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_top.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_top.log; exit 1; }
+	DATABASE=$(SLVT_TOP_DB) openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_top.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_top.log; exit 1; }
 	@tail -n 1 $(CHECKS)/slvt_top.log

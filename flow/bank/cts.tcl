@@ -47,6 +47,16 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
 report_cts -out_file $reports/cts_builder.txt
 
+# Clock pin buffer
+# The builder's root buffers stand about 40 um from the clock pin, and the
+# port's own driver then gave 60 ps of slew at aged SS. One buffer at the
+# pin drives them.
+set clock_port [$block findBTerm clk_core]
+set port_box [$clock_port getBBox]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets clk_core] \
+  -buffer_name clock_port_buffer -net_name clock_port_net \
+  -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+
 # Post-tree constraints
 # Port budgets now count from the mean arrival at the registers. The clocks
 # are propagated before the first estimate, because parasitics estimated on
@@ -118,6 +128,36 @@ foreach {gate macro_pin} $macro_gates {
   [$gate findITerm CLK] connect [$nearest getNet]
 }
 estimate_parasitics -placement
+
+# Tap buffers
+# Hung straight on a trunk net up to 80 um away, the gates' clock pins saw
+# up to 85 ps of slew at aged SS. Each gate gets a buffer that stands at its
+# tap and drives the branch, so the trunk net carries one short stub.
+proc place_at {inst other} {
+  lassign [$other getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set tap_buffers {}
+foreach {gate macro_pin} $macro_gates {
+  set name [string map {u_icg u_tap_buffer} [$gate getName]]
+  insert_buffer -buffer_cell $::env(MACRO_TAP_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+    -buffer_name $name -net_name [string map {u_icg tap_clk} [$gate getName]]
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_buffer [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$tap_buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  place_at $tap_buffer $driver
+  dict set tap_buffers $gate $tap_buffer
+}
+estimate_parasitics -placement
 foreach {gate macro_pin} $macro_gates {
   lassign [$macro_pin getAvgXY] found x y
   insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -net [get_nets [[$macro_pin getNet] getName]] \
@@ -130,7 +170,8 @@ set wanted [expr {[mean [lmap pin [flop_clock_pins] {get_property $pin arrival_m
 foreach pass {1 2 3} {
   set choices {}
   foreach {gate macro_pin} $macro_gates {
-    set gate_clock [$gate findITerm CLK]
+    set tap_buffer [dict get $tap_buffers $gate]
+    set gate_clock [$tap_buffer findITerm A]
     set tap_output {}
     foreach iterm [[$gate_clock getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -155,13 +196,14 @@ foreach pass {1 2 3} {
   foreach {gate_clock tap} $choices {
     $gate_clock disconnect
     $gate_clock connect [$tap getNet]
+    place_at [$gate_clock getInst] [$tap getInst]
   }
   estimate_parasitics -placement
 }
 
 set tap_report [open $reports/cts_taps.txt w]
 foreach {gate macro_pin} $macro_gates {
-  set tap_net [[$gate findITerm CLK] getNet]
+  set tap_net [[[dict get $tap_buffers $gate] findITerm A] getNet]
   puts $tap_report [format "%s on %s, macro pin at %.1f ps for %.1f ps wanted" [$gate getName] \
     [$tap_net getName] [pin_arrival $macro_pin] $wanted]
 }

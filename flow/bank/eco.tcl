@@ -1,4 +1,4 @@
-# smu_bank ECO on the routed database: slew, setup and hold repair on extracted parasitics, then an incremental route
+# smu_bank ECO round on the routed database: slew, setup and hold repair on extracted parasitics, then an incremental route
 source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
@@ -15,43 +15,76 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYE
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 
 # Extracted parasitics of the routed bank
+set round $::env(ECO_ROUND)
 read_spef -corner slow $::env(SPEF_FILE)
 read_spef -corner fast $::env(SPEF_FILE)
-report_worst_slack -max -digits 1 > $reports/eco_before.txt
-report_tns -digits 1 >> $reports/eco_before.txt
-report_worst_slack -min -digits 1 >> $reports/eco_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco_before.txt
+report_worst_slack -max -digits 1 > $reports/eco${round}_before.txt
+report_tns -digits 1 >> $reports/eco${round}_before.txt
+report_worst_slack -min -digits 1 >> $reports/eco${round}_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco${round}_before.txt
+
+# A later round starts from the filled database of the round before.
+if {$round > 1} {
+  remove_fillers
+}
 
 # Cells before the repair
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
 global_route -start_incremental
 
-# Port buffers
-# Setup repair in the earlier stages moved some loads onto the input ports.
-# Each input that drives anything but one buffer gets a buffer of its own at
-# its pin, and the repairs below keep every buffer.
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-    continue
+# Round one: macro gate taps and port buffers
+set moved {}
+if {$round == 1} {
+  # Macro gate taps
+  # The clock tree stage puts each macro gate's tap buffer at its trunk tap, so
+  # the branch to the gate, 50 to 80 um of leaf wire on the lower layers, gave
+  # up to 77 ps of slew at the gate at aged SS. Each tap buffer moves halfway
+  # to its gate, which splits the wire in two.
+  foreach inst [$block getInsts] {
+    if {![string match *u_tap_buffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+      }
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] gate_x gate_y
+      }
+    }
+    $inst setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
+    lappend moved $inst
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
+  puts "eco: [llength $moved] tap buffers moved"
+
+  # Port buffers
+  # Setup repair in the earlier stages moved some loads onto the input ports.
+  # Each input that drives anything but one buffer gets a buffer of its own at
+  # its pin, and the repairs below keep every buffer.
+  set dbu [$block getDbUnitsPerMicron]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    incr port_buffers
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  set box [$bterm getBBox]
-  incr port_buffers
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  puts "eco: $port_buffers port buffers"
 }
-puts "eco: $port_buffers port buffers"
 
 # Repair
 # Only the nets that the repair touches lose their extracted parasitics, and
@@ -59,83 +92,10 @@ puts "eco: $port_buffers port buffers"
 # word on them.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# The route stage repaired hold to its margin already, so the ECO mends
+# only what its own changes break, and adds few cells next to the flops.
+repair_timing -hold -hold_margin 0 -verbose
 
-# Placement of new and resized cells
-# Every other cell is locked, so that only the changed ones move.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
-
-# Wires of the changed nets
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# Detailed route
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-
-# Fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Final database
-file mkdir [file dirname $::env(STAGE_OUTPUT)]
-write_db $::env(STAGE_OUTPUT)
-write_def [file rootname $::env(STAGE_OUTPUT)].def
-write_verilog [file rootname $::env(STAGE_OUTPUT)].v
-
-# Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-# Reports
-sta::with_output_to_variable area {
-  report_design_area
-}
-set report [open $reports/eco.txt w]
-puts $report [string trim $area]
-close $report
-report_worst_slack -max -digits 1 >> $reports/eco.txt
-report_tns -digits 1 >> $reports/eco.txt
-report_worst_slack -min -digits 1 >> $reports/eco.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/eco_paths.txt
-write_clock_figures $reports/eco_tree.txt
-write_cell_counts $reports/eco_cells.txt
+# Placement, wires, route, fill and final views
+set report_prefix eco$round
+source flow/bank/eco_route.tcl

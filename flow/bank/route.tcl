@@ -89,29 +89,3 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/route_paths.txt
 write_clock_figures $reports/route_tree.txt
 write_cell_counts $reports/route_cells.txt
-
-# Trunk layers
-# Wire length of the trunk nets by layer, from the routed wires.
-set trunk {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend trunk [get_nets [$net getName]]
-  }
-}
-sta::with_output_to_variable trunk_wires {
-  report_wire_length -net $trunk -detailed_route -verbose
-}
-set layer_lengths {}
-foreach {match layer length} [regexp -all -inline {Layer (M[0-9]+)\s*:\s*([0-9.]+)um} $trunk_wires] {
-  if {![dict exists $layer_lengths $layer]} {
-    dict set layer_lengths $layer 0.0
-  }
-  dict set layer_lengths $layer [expr {[dict get $layer_lengths $layer] + $length}]
-}
-set report [open $reports/route_trunk.txt w]
-puts $report "trunk nets [llength $trunk]"
-dict for {layer length} [lsort -stride 2 -index 0 $layer_lengths] {
-  puts $report [format "%s %.1f um" $layer $length]
-}
-close $report
