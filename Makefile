@@ -3,13 +3,17 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci cases bench mutants model
+.PHONY: all ci signoff cases bench mutants model
 
 all: bank-place top-place
 
 # landing checks, as CI runs them
 ci:
 	scripts/ci_steps.sh
+
+# both levels to GDS, the sign-off at each, and the project's own checks
+signoff:
+	scripts/signoff_steps.sh
 
 # directed cases from the reference model
 cases:
@@ -29,3 +33,6 @@ include flow/bank.mk
 include flow/top.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/own_checks.mk
+include scripts/scan_top.mk
+include scripts/flat_timing.mk

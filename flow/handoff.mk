@@ -5,7 +5,7 @@ HANDOFF_CORNERS := SS TT FF
 
 # Timing views and abstract of the routed top, one session a corner
 TOP_OUT_VIEWS := $(TOP)/out_views
-TOP_FINAL := $(TOP)/final/kaolin_smu.odb
+TOP_FINAL ?= $(TOP)/final/kaolin_smu.odb
 $(TOP_OUT_VIEWS)/kaolin_smu.lef: $(TOP_OUT_VIEWS)/kaolin_smu_SS.lib
 $(TOP_OUT_VIEWS)/kaolin_smu_%.lib: $(TOP_FINAL) $(BANK_ROUTED_VIEWS) flow/common/views.tcl constraints/kaolin_smu.sdc
 	@mkdir -p $(TOP_OUT_VIEWS)

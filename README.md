@@ -8,66 +8,84 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![placed top](runs/top-8.png)
+![routed bank](runs/bank-8.png)
 
-The placed top (runs top-8 and top-9, same floorplan): eight bank abstracts in
-two columns, the top logic in the 40 um spine between them, the pipeline pins
-on the west edge and three channels between the bank rows, with the global
-route's congestion laid over it. Inside each bank the logic sits at the port
-edge facing the spine and the eight macros stand as two mirrored pairs a row
-(run bank-3).
+The routed bank (run bank-8), with its clock nets drawn: the port edge on the
+west, the logic behind it, and the eight macros as two mirrored pairs a row
+on the east, each pair facing a shared logic channel. The top's placement,
+with the eight banks in two columns and the top logic in the 40 um spine, is
+in `runs/top-8.png`.
 
 ## Status
 
-This is the trial netlist: both levels are synthesized at full size and placed
-on the designed floorplan, and the bank has its scan chains and clock tree.
-Nothing is routed yet, nothing is signed off, and the RTL is not frozen. The
-figures below come from the runs in `runs/` (table `runs/runs.csv`) and the
-sign-off's function checks, at the commits named. The specification is in `doc/interface.rst` (ports, registers, outcomes)
-and `doc/plan.rst` (floorplan, clocks, budgets), the review findings in
-`doc/design_review.rst`, and the models in `doc/models.rst`.
+The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
+(run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off: it
+is placed with its scan chains and clock tree built, and its route was still
+in progress at the commit of this page. RTL freeze is declared below. The
+figures come from the runs in `runs/` (table `runs/runs.csv`, the bank's
+sign-off figures in `runs/signoff.csv`) and the sign-off's function checks,
+at the commits named. The specification is in `doc/interface.rst` (ports,
+registers, outcomes) and `doc/plan.rst` (floorplan, clocks, budgets), the
+review findings in `doc/design_review.rst`, and the models in
+`doc/models.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bank placed timing at aged SS | WNS no worse than -59 ps | WNS +64 ps, TNS 0, hold +22 ps (ideal clocks) | bank-3, 1bd45c8 |
-| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | bank flops at 320 ps mean (288 to 353), macros 61 ps ahead; after repair WNS +4.5 ps, hold +8 ps (estimated wires) | bank-4, da80790 |
+| bank sign-off | SIGNOFF PASS | PASS, 27 checks, DRC and LVS included | bank-8, acef2bc |
+| bank setup at aged SS, hold at FF | 0 ps | +5.4 ps, +12.7 ps (extracted, 5% OCV) | bank-8, acef2bc |
+| bank clock-pin slew, every corner and mode | 60 ps | 49.8 ps at aged SS, 36.5 ps at TT | `check-clock-slew-bank` on bank-8 |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-8, acef2bc |
+| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 299 ps mean (269 to 326), macros 52 ps ahead; sign-off skew 51 ps | bank-8, acef2bc |
+| bank IR drop | 0.5% share of 2.5% | 0.36% (2.28 mV) | bank-8, acef2bc |
+| bank power at aged SS, sustained workload | | 12.9 mW (10.3 mW in the macros) | bank-8, acef2bc |
+| bank trunk on M5 and M6 | every segment | 16 steps of 0.12 to 0.22 um on M4 (open) | `check-trunk-bank` on bank-8 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
+| top clock tree, flat across the hierarchy | skew 100 ps, insertion 595 ps | 70.8 ps, 381 ps, setup -2.5 ps, hold -25.4 ps (estimate: no top parasitics) | `check-flat-timing-estimate` on the top's tree of top-11 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,206 (22,080 without buffers and ties), 3,887 flops, QUEUE_DEPTH 4 | bank-3, 1bd45c8 |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
 | bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
-| bank outline, top die | fixed at RTL freeze | 125.87 x 84.51 um, 302.72 x 376.11 um (not frozen) | bank-3, top-9 |
-| SLVT share | at most 32% | 0.00% placed at both levels, 0.01% (3 cells) after the bank's tree | check-slvt on bank-4, top-9 |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, 88de1d3 |
-| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (25 of 30 at --seed 2) | sign-off mutants, d5c28af |
+| SLVT share | at most 32% | bank 0.26% routed; top 0.00% placed | `check-slvt-bank` on bank-8, top-9 |
+| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 pairs pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the placed top |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, acef2bc |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 | sign-off mutants, 4ff07fb and later |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
-| insertion, skew, clock slew, IR, DRC, LVS | see the limits | not run yet at sign-off | |
+| top routing, GDS, sign-off, IR sum | see the limits | not reached yet | |
 
-Figures at placement rest on ideal clocks and on the macros' typical-only
-timing view, derated, so they are estimates.
+Figures that pass through the register file rest on its typical-only view,
+derated, so they are estimates.
+
+## RTL freeze and outlines
+
+The RTL is frozen at commit 86a3a7f, its last change. This pass's runs called
+for no change to it: the bank signs off, and the top's remaining work is in
+its layout. The outlines are fixed from the runs so that they can join the
+limits:
+
+| level | width | height | area |
+|---|---|---|---|
+| `smu_bank` outline | 125.874 um | 84.510 um | 10,637.6 um2 |
+| `kaolin_smu` die | 302.832 um | 376.110 um | 113,898.1 um2 |
+
+The bank's outline is the sign-off's die of run bank-8, and the top's die is
+the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Routing, GDS and the full sign-off at both levels, and the top's clock tree.
-  The bank's first detailed route stopped at 260 markers after 10 passes and
-  its fill on missing SLVT fillers (runs bank-5 and bank-6); the fill list is
-  corrected but not rerun.
-- The bank's router gives every clock net the trunk's M5 and M6, so the
-  leaves are not yet on lower layers as the plan says.
-- The project's own sign-off scripts for trunk layers, flat timing, clock-pin
-  slew and summed IR drop. The SLVT share (`make check-slvt-bank`,
-  `check-slvt-top`) is counted on the placed levels and runs in CI for the bank. The four-state reset simulation
-  (`make check-xprop`, both levels' RTL and the bank's netlist) and the bank's
-  scan-shift simulation (`make check-scan-bank`, on the placed bank) pass and
-  run in CI; the top's chains are not stitched yet.
-- A second draw of the top's mutants (`--seed 2`) leaves five survivors in the
-  bank's queue and program-write logic and the collector; they need better
-  top-level tests.
-- Both outlines are not frozen yet.
-
+- The top's route, GDS and sign-off, and with them flat timing on the final
+  layouts, the top's trunk and clock-slew checks and the summed IR drop. The
+  top's runs so far are top-10 to top-13 in `runs/`.
+- The bank's trunk leaves M5 and M6 in 16 short steps on M4
+  (`signoff/pending`, run bank-8). The detailed router has no layer bound for
+  one net.
+- Survivors of other mutant draws at the top: config `return_valid` at
+  --seed 2, and at --seed 3 a bank response slot and a bank stage-E valid
+  held through reset and a pipeline's bank counter incremented during reset.
+  Each changes the ports only with a reset shorter than the specification's
+  minimum, or not at all, as argued in the commit messages; they stay listed.
 ## Build and test
 
 Required tools, as installed on the build machine: `signoff` (the project's
@@ -95,6 +113,11 @@ Other targets:
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make cases` | regenerates `tests/cases/*.mem` from the reference model |
 | `make bank-place`, `make top-place` | each level through placement |
+| `make bank-eco`, `make bank-views` | the bank through routing, the ECO stages and GDS, and its views for the top |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off at each, then the project's own checks (hours) |
+| `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode at aged SS |
+| `make own-checks`, `make own-checks-bad` | trunk layers, clock-pin slew, summed IR drop and the top floorplan, and each on a bad input, where it must fail |
+| `make check-flat-timing`, `check-scan-top` | flat timing across the hierarchy, and the top's scan shift (each with a `-bad` twin) |
 
 `build/` is where every result goes; make it a link to a folder outside the
 checkout if you like. Each stage reruns only when the content of its inputs
