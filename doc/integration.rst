@@ -1,7 +1,7 @@
 Kaolin-SMU integration notes
 ============================
 
-Kaolin-SMU (``kaolin_smu``) is a hardened block of 293.004 x 362.07 um that
+Kaolin-SMU (``kaolin_smu``) is a hardened block of 302.832 x 376.110 um that
 contains eight placed copies of the hardened bank ``smu_bank``. The chip
 carries four units, and each one is shared by four ingress pipelines. The ports
 and their behaviour are given in the Kaolin-SMU interface specification, and
@@ -24,8 +24,8 @@ Deliverables
      - yes
      - yes
    * - Liberty timing model
-     - aged SS and fresh FF
-     - aged SS and fresh FF
+     - aged SS, TT and fresh FF, each written in a session of its own
+     - aged SS, TT and fresh FF, each written in a session of its own
    * - gate-level netlist, scan inserted
      - yes
      - yes, with the banks as instances
@@ -35,6 +35,13 @@ Deliverables
    * - SDC with the aging derates
      - function and shift modes
      - function and shift modes
+
+``make views`` builds them into ``build/handoff/smu_bank/`` and
+``build/handoff/kaolin_smu/``. The SDC of each mode is written as the slow
+corner reads the committed constraints, with the long-life derates and the
+port budgets resolved against the built tree, so it needs neither the kit's
+grade script nor the sign-off's helpers. The timing models are written without
+a driving cell on the ports, so the chip's own drivers count once.
 
 The SRAM macro has a typical Liberty view only. Every timing figure in the
 Liberty models that passes through a macro is therefore an estimate.
@@ -147,12 +154,12 @@ Pins
        over the whole edge, about one every 0.686 um, on M4 and M6.
    * - north
      - 85
-     - the APB ports, ``clk_core`` and ``rst_n``, over the spine (x = 131.0
-       to 171.0 um), on M5 and M7. ``clk_core`` is on the spine's centre line
-       at x = 151.011 um, on M7.
+     - the APB ports, both clocks and both resets, over the spine, on M5.
+       ``rst_n``, ``clk_core``, ``presetn`` and ``pclk`` come first from the
+       west, with ``clk_core`` at x = 148.128 um (floorplan of run top-13).
    * - south
      - 227
-     - ``scan_en``, ``scan_in`` and ``scan_out``, over the spine, on M5 and M7
+     - ``scan_en``, ``scan_in`` and ``scan_out``, over the spine, on M5
    * - east
      - 0
      -

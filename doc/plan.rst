@@ -238,8 +238,9 @@ The plan's estimate needed (2,900 + 2,247) / 0.53 = 9,712 um2, which at 3:2 is
 120.70 x 80.46 um. The flow applies the same rule to the synthesized area
 (5,408 um2 of cells and macros in run bank-3) and rounds to whole sites and
 rows, so the core is 123.71 x 82.35 um (53.1%, aspect 1.50) inside a 1.08 um
-margin, and the die is 125.87 x 84.51 um. At RTL freeze the rule is applied once
-more and the outline is then fixed.
+margin, and the die is 125.874 x 84.510 um (10,637.6 um2). The RTL did not
+change after that run, so this outline is fixed at RTL freeze, and the routed
+bank signs off in it (run bank-8).
 
 Data flows eastward from the port edge, which is the bank's west edge in its
 own frame. Port registers and queues lie along that edge, the arbiter and the
@@ -334,7 +335,7 @@ clock and scan pins.
      - south margin, 15 rows
      - 4.05
    * - west bank column
-     - 125.82
+     - 125.874
      - four bank rows, 4 x 84.51
      - 338.04
    * - spine, 741 sites
@@ -342,7 +343,7 @@ clock and scan pins.
      - three channels, 37 rows each
      - 3 x 9.99
    * - east bank column
-     - 125.82
+     - 125.874
      - north margin, 15 rows
      - 4.05
    * - east margin, 19 sites
@@ -350,14 +351,15 @@ clock and scan pins.
      -
      -
    * - die width
-     - 302.724
+     - 302.832
      - die height
      - 376.11
 
-The bank is the placed bank's die of 125.82 x 84.51 um (run bank-3), a little
-larger than the plan's first estimate of 120.96 x 81.00 um, which gave a die of
-293.00 x 362.07 um. The die is now 302.724 x 376.110 um (0.114 mm2, runs
-top-5 to top-8). The channels are 9.99 um, inside the specification's limit of
+The bank is the routed bank's die of 125.874 x 84.510 um, a little larger than
+the plan's first estimate of 120.96 x 81.00 um, which gave a die of 293.00 x
+362.07 um. The die is 302.832 x 376.110 um (113,898.1 um2), fixed at RTL
+freeze (run top-13; runs top-5 to top-9 used the placed bank's 125.82 um).
+The channels are 9.99 um, inside the specification's limit of
 12 um. Bank origins are the lower left corners in the top's frame.
 
 .. list-table::
@@ -365,7 +367,7 @@ top-5 to top-8). The channels are 9.99 um, inside the specification's limit of
 
    * - row
      - west column (MY), x = 10.044
-     - east column (R0), x = 175.878
+     - east column (R0), x = 175.932
      - y in um
    * - 0 (north)
      - ``u_bank0``
@@ -384,7 +386,7 @@ top-5 to top-8). The channels are 9.99 um, inside the specification's limit of
      - ``u_bank7``
      - 4.080
 
-The spine runs from x = 135.864 to 175.878 over the full height. The APB slave
+The spine runs from x = 135.918 to 175.932 over the full height. The APB slave
 and the pclk domain are at its north end and the hub (ingress queues, dispatch,
 counters, response buffers, collectors and the port registers) is at its
 middle, about 40 x 150 um beside rows 1 and 2. The top's 3,300 um2 fill 23% of
@@ -657,6 +659,16 @@ after the flops' edge. The address and enables must arrive 50 + 60 = 110 ps
 before that edge. The offset covers the macro's 50 ps hold at SS with 10 ps to
 spare. At FF it shrinks to about 35 ps, so about 15 ps of hold buffers are
 planned in the macros' channels. These figures are estimates.
+
+As built (run bank-8), the bank's tree starts at a buffer on the clock pin,
+and each macro gate hangs on its trunk tap through a buffer of its own that
+stands halfway to the gate, because a gate on a long tap saw 85 ps of clock
+slew at aged SS. The flops are clocked at 299 ps mean (269 to 326 ps) at aged
+SS and the macros 52 ps ahead. The trunk nets carry double spacing on M5 and
+M6 but normal width, since those layers allow rectangles only and the wide
+wires left markers at their vias that the router could not clear. The
+global router keeps only the trunk nets, which drive no register, on M5 and
+M6, so the leaves use every layer.
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
