@@ -1,23 +1,29 @@
-# kaolin_smu flow. Usage: make top-place (stages top-synth, top-floorplan,
-# top-pdn, top-scan, top-place), then make top-route-estimate and top-wires
+# kaolin_smu flow. Usage: make top-gds (stages top-synth, top-floorplan,
+# top-pdn, top-scan, top-global-place, top-stitch, top-place, top-cts,
+# top-route, top-gds), make top-route-estimate, top-wires, top-image and
+# top-route-image
 include flow/common/common.mk
 
 TOP := build/top
 TOP_LOGS := $(TOP)/logs
 
 # The top runs on its own four cores.
-TOP_CPUS ?= 0,12-14
+TOP_CPUS ?= 8-11
 TOP_THREADS ?= 4
 TOP_YOSYS = TMPDIR=/tmp TERM=xterm taskset -c $(TOP_CPUS) yosys -q -c
 TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -exit
 
 # Bank views
 # Until the placed bank's views exist (make bank-abstract), the top uses an
-# estimate of the same outline and pins. TOP_BANK_VIEWS=placed switches, and
-# then takes the bank's files as they stand, without rebuilding the bank.
+# estimate of the same outline and pins. TOP_BANK_VIEWS=placed takes the
+# placed bank's views and TOP_BANK_VIEWS=routed those of the routed bank
+# (make bank-views), both as they stand, without rebuilding the bank.
 TOP_BANK_VIEWS ?= estimate
 ifeq ($(TOP_BANK_VIEWS),placed)
 TOP_VIEWS := build/bank
+TOP_VIEW_FILES :=
+else ifeq ($(TOP_BANK_VIEWS),routed)
+TOP_VIEWS := build/bank/views
 TOP_VIEW_FILES :=
 else
 TOP_VIEWS := $(TOP)/views
@@ -42,10 +48,41 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # Scan
 TOP_SCAN_CHAINS := 17
+TOP_SCAN_CHAIN_LIMIT := 450
 
 # Placement
 TOP_SDC := constraints/kaolin_smu.sdc
 TOP_PLACE_DENSITY := 0.55
+
+# Clock tree
+TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_CLUSTER_SIZE := 20
+TOP_CTS_CLUSTER_DIAMETER := 30
+TOP_CTS_GATE_CLUSTER_SIZE := 8
+TOP_CTS_GATE_CLUSTER_DIAMETER := 40
+TOP_TRUNK_LAYER := M7
+TOP_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
+# The routed bank's clock arrival at its flops (mean, min, max in ps), late
+# at aged SS and early at FF, from the bank's tree report of the database
+# that wrote build/bank/views (reports/eco2_tree.txt). Its views carry clock
+# tree paths well short of the arrivals that the bank's own timing gives
+# (SS views of the first routed bank: 158 to 281 ps, against 277 to 336), so
+# the hub is balanced to these figures instead.
+TOP_BANK_INSERTION_SLOW := 298.8 268.4 325.9
+TOP_BANK_INSERTION_FAST := 142.5 128.1 158.0
+# One delay buffer adds about this many ps, late at aged SS.
+TOP_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+TOP_DELAY_STEP := 25
+TOP_SETUP_MARGIN := 0
+TOP_HOLD_MARGIN := 12
+
+# Routing
+TOP_CLOCK_LAYERS := M6-M7
+TOP_ROUTE_ADJUSTMENT := 0.25
+TOP_CLOCK_ADJUSTMENT := 0.10
+TOP_ROUTE_END_ITERATION := 20
+TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORNER) \
   RTL_FILES="$(TOP_RTL)" CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
@@ -54,6 +91,17 @@ TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORN
   TAP_DISTANCE=$(TOP_TAP_DISTANCE) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
   SCAN_CHAINS=$(TOP_SCAN_CHAINS) SDC_FILE=$(TOP_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
+TOP_CTS_ENV = CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" \
+  CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
+  CTS_GATE_CLUSTER_SIZE=$(TOP_CTS_GATE_CLUSTER_SIZE) CTS_GATE_CLUSTER_DIAMETER=$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
+  TRUNK_LAYER=$(TOP_TRUNK_LAYER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP) \
+  BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_ROUTE_ENV = CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_ADJUSTMENT=$(TOP_CLOCK_ADJUSTMENT) \
+  ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) FILL_CELLS="$(TOP_FILL_CELLS)" \
+  BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
+  TRUNK_LAYER=$(TOP_TRUNK_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
 TOP_KIT = flow/common/kit.tcl flow/top/views.tcl
 
 TOP_SYNTH := $(TOP)/synth/kaolin_smu.v
@@ -61,11 +109,17 @@ TOP_FLOORPLAN := $(TOP)/floorplan/kaolin_smu.odb
 TOP_PDN := $(TOP)/pdn/kaolin_smu.odb
 TOP_SCAN := $(TOP)/scan/kaolin_smu.odb
 TOP_GLOBAL_PLACE := $(TOP)/global_place/kaolin_smu.odb
+TOP_STITCH := $(TOP)/stitch/kaolin_smu.odb
+TOP_CHAINS := $(TOP)/scan/chains.txt
 TOP_PLACE := $(TOP)/place/kaolin_smu.odb
+TOP_CTS := $(TOP)/cts/kaolin_smu.odb
+TOP_FINAL := $(TOP)/final/kaolin_smu.odb
+TOP_GDS := $(TOP)/final/kaolin_smu.gds
 TOP_ROUTE_ESTIMATE := $(TOP)/route_estimate/kaolin_smu.odb
 TOP_TIMING = $(TOP_SDC) constraints/long_life_grade.tcl
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-route-estimate top-wires top-image
+.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-cts top-route top-gds \
+  top-route-estimate top-wires top-image top-route-image
 
 top-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_SYNTH)
@@ -73,7 +127,11 @@ top-floorplan: $(TOP_FLOORPLAN)
 top-pdn: $(TOP_PDN)
 top-scan: $(TOP_SCAN)
 top-global-place: $(TOP_GLOBAL_PLACE)
+top-stitch: $(TOP_STITCH)
 top-place: $(TOP_PLACE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_FINAL)
+top-gds: $(TOP_GDS)
 top-route-estimate: $(TOP_ROUTE_ESTIMATE)
 top-wires: $(TOP)/reports/wires.txt
 
@@ -119,12 +177,61 @@ $(TOP_GLOBAL_PLACE): $(TOP)/global_place.stamp
 	@$(call run,$(TOP_LOGS)/global_place.log,$(TOP_ENV) STAGE_INPUT=$(TOP_SCAN) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
 	@cat $(TOP)/reports/global_place.txt
 
-$(TOP)/place.stamp: $(TOP_GLOBAL_PLACE) FORCE
-	@$(STAMP) $@ flow/top/place.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_GLOBAL_PLACE) $(TOP_VIEWS)/smu_bank_SS.lib \
+$(TOP)/stitch.stamp: $(TOP_GLOBAL_PLACE) FORCE
+	@$(STAMP) $@ flow/top/stitch.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_GLOBAL_PLACE) $(TOP_VIEWS)/smu_bank_SS.lib \
+	  chains=$(TOP_SCAN_CHAINS) limit=$(TOP_SCAN_CHAIN_LIMIT)
+$(TOP_STITCH): $(TOP)/stitch.stamp
+	@mkdir -p $(dir $(TOP_CHAINS))
+	@$(call run,$(TOP_LOGS)/stitch.log,$(TOP_ENV) SCAN_CHAIN_LIMIT=$(TOP_SCAN_CHAIN_LIMIT) CHAIN_FILE=$(TOP_CHAINS) \
+	  STAGE_INPUT=$(TOP_GLOBAL_PLACE) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/stitch.tcl)
+	@cat $(TOP)/reports/stitch.txt
+
+$(TOP)/place.stamp: $(TOP_STITCH) FORCE
+	@$(STAMP) $@ flow/top/place.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_STITCH) $(TOP_VIEWS)/smu_bank_SS.lib \
 	  layer=$(TOP_MAX_ROUTING_LAYER)
 $(TOP_PLACE): $(TOP)/place.stamp
-	@$(call run,$(TOP_LOGS)/place.log,$(TOP_ENV) STAGE_INPUT=$(TOP_GLOBAL_PLACE) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/place.tcl)
+	@$(call run,$(TOP_LOGS)/place.log,$(TOP_ENV) STAGE_INPUT=$(TOP_STITCH) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/place.tcl)
 	@cat $(TOP)/reports/place.txt $(TOP)/reports/place_cells.txt
+
+# The tree and the route read the bank's view of each repair corner.
+TOP_CORNER_VIEWS = $(TOP_VIEWS)/smu_bank_SS.lib $(TOP_VIEWS)/smu_bank_FF.lib
+
+$(TOP)/cts.stamp: $(TOP_PLACE) FORCE
+	@$(STAMP) $@ flow/top/cts.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
+	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
+	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
+	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) clock=$(TOP_CLOCK_LAYERS) \
+	  bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
+$(TOP_CTS): $(TOP)/cts.stamp
+	@$(call run,$(TOP_LOGS)/cts.log,$(TOP_ENV) $(TOP_CTS_ENV) STAGE_INPUT=$(TOP_PLACE) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
+	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt
+
+$(TOP)/route.stamp: $(TOP_CTS) FORCE
+	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
+	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
+	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
+$(TOP_FINAL): $(TOP)/route.stamp
+	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
+	@cat $(TOP)/reports/route.txt
+
+# GDS
+# The banks come in as the bank's own GDS, and the register file inside
+# them has no layout, so its cell is let through the merge empty. Paths are
+# absolute because the reader takes a relative LEF path from the DEF's folder.
+# The bank's GDS is hashed into the stamp rather than named as a
+# prerequisite, so that this rule never starts the bank's own stages.
+TOP_BANK_GDS := build/bank/final/smu_bank.gds
+TOP_STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_VIEWS)/smu_bank.lef)
+TOP_STREAM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(abspath $(TOP_BANK_GDS))
+$(TOP)/gds.stamp: $(TOP_FINAL) FORCE
+	@$(STAMP) $@ flow/common/stream.py $(TOP)/final/kaolin_smu.def $(TOP_VIEWS)/smu_bank.lef $(TOP_BANK_GDS)
+$(TOP_GDS): $(TOP)/gds.stamp
+	@$(call run,$(TOP_LOGS)/stream.log,taskset -c $(TOP_CPUS) klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(TOP)/final/kaolin_smu.def -rd lef_files="$(TOP_STREAM_LEFS)" -rd gds_files="$(TOP_STREAM_GDS)" \
+	  -rd design=kaolin_smu -rd allow_empty=fakeregfile_128x64 -rd out_file=$@ -r flow/common/stream.py)
+	@tail -n 2 $(TOP_LOGS)/stream.log
 
 # Congestion estimate and the wires against tracks
 $(TOP)/route_estimate.stamp: $(TOP_PLACE) FORCE
@@ -138,6 +245,8 @@ $(TOP)/reports/wires.txt: $(TOP_PLACE) flow/top/wires.tcl
 	@$(call run,$(TOP_LOGS)/wires.log,$(TOP_ENV) STAGE_INPUT=$(TOP_PLACE) $(TOP_OPENROAD) flow/top/wires.tcl)
 	@cat $@
 
-# Layout picture
+# Layout pictures
 top-image: $(TOP_PLACE)
 	@$(call run,$(TOP_LOGS)/image.log,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_PLACE) IMAGE_FILE=$(TOP)/place/kaolin_smu.png IMAGE_RESOLUTION=0.4 $(TOP_OPENROAD) flow/top/layout_image.tcl)
+top-route-image: $(TOP_FINAL)
+	@$(call run,$(TOP_LOGS)/route_image.log,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_FINAL) IMAGE_FILE=$(TOP)/final/kaolin_smu.png IMAGE_RESOLUTION=0.4 IMAGE_KIND=route $(TOP_OPENROAD) flow/top/layout_image.tcl)

@@ -16,3 +16,8 @@ bank-5,2026-12-24,smu_bank,detailed route (stopped),,,,0,,,,global route clean; 
 bank-6,2026-12-24,smu_bank,detailed route (fill failed),,,,0,260,,,router bounded to 10 passes; 260 markers; fill stopped on DPL-0050 (no SLVT fillers); no database written
 bank-7,2026-12-24,smu_bank,detailed route and fill,-0.0042,-0.0067,0.0064,0,0,6439,33996,trunk rule double spacing only; router converged in 8 passes; sign-off fails slew (41 pins) port buffers (25) and setup -4.2 ps
 bank-8,2026-12-24,smu_bank,ECO and sign-off,0.0054,0.0,0.0127,0,0,6443,34038,clock pin and macro tap buffers; two ECO rounds and a slew stage on the routed bank; SIGNOFF PASS (hold at FF from sign-off); trunk check fails on 16 M4 steps
+top-10,2026-12-24,kaolin_smu,clock tree (stopped),-1.322,-282.7,-0.744,,,,,tree builder alone with the placed bank views; bank pins 912-1186 ps late; 312 delay buffers; stopped in setup repair
+top-11,2026-12-24,kaolin_smu,clock tree,0.006,0.0,0.000,,,5110,35994,routed bank views of 04:33; own H trunk to the banks; hub groups delayed to the banks' flops; chains by clock gate; skew 59.7 ps; insertion 553.8 ps
+top-12,2026-12-24,kaolin_smu,global route (stopped),,,,,,,,three pipeline wires over u_bank6 in M7 strap columns; stranded repeaters moved to the spine; M6-M7 held back 10%
+top-13,2026-12-24,kaolin_smu,detailed route (stopped),0.003,0.0,0.011,0,,5086,,bank views of 06:55; builder's delays kept; skew 99.5 ps; insertion 574.4 ps; stopped for the tree without them
+top-14,2026-12-24,kaolin_smu,detailed route (stopped),-0.0419,-0.4078,0.0015,0,13,5090,,tree without the builder's delays; skew 66.9 ps insertion 553.6 ps (tree report); 13 markers at the west banks' pin edges; 427 slew misses; no sign-off run

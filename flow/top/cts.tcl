@@ -1,0 +1,368 @@
+# kaolin_smu clock trees: the clk_core trunk to the banks and the hub, the hub's and pclk's trees, then repair at both corners
+source flow/top/views.tcl
+source flow/top/corners.tcl
+source flow/top/tree_figures.tcl
+read_top_repair_corners
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/reports
+
+# Tree settings
+# The platform estimates clock wires at 51 ohm/um, while the trunk runs on
+# M7 at 12.5, so the tree is built with the trunk layer's resistance.
+set_wire_rc -clock -layer $::env(TRUNK_LAYER)
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+
+# Banks off the tree
+# Left to the builder, the eight bank pins and the hub's 103 clock gates
+# share one tree rooted in the middle of the die, and the banks were clocked
+# 350 ps after the pin, which leaves no room for the bank's own 336 ps. The
+# banks get a trunk of their own below, so they are taken off the net here.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk_core]
+    lappend bank_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Hub and pclk trees
+# The builder takes each clock gate's pin as a macro sink. Clustering those
+# by at most 8 within 40 um, in place of its own 4 within 250 um, brought
+# the spread between the gates' groups from 105 to 68 ps.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+  -repair_clock_nets -apply_ndr none
+report_cts -out_file $reports/cts_builder.txt
+
+# Builder's delay buffers
+# The builder delays its register tree to meet the gates' groups by its own
+# estimate, and left some ungated flops 65 ps after the banks' flops in run
+# top-13, which no later delay can take back. Its delay buffers are removed,
+# and the delay chains below balance every group instead.
+set builder_delays [lmap cell [get_cells -quiet delaybuf_*] {get_full_name $cell}]
+if {[llength $builder_delays]} {
+  remove_buffers {*}$builder_delays
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hub root
+# The builder drives its root from the pin through a chain of wire buffers.
+# The chain is followed from the pin to the first net with more than one
+# load, whose loads are the roots of the hub's tree.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set port_net [[$block findBTerm clk_core] getNet]
+set chain {}
+set net $port_net
+while {[llength [input_loads $net]] == 1} {
+  set inst [[lindex [input_loads $net] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend chain $inst
+  set net [[$inst findITerm Y] getNet]
+}
+set hub_roots [input_loads $net]
+foreach iterm $hub_roots {
+  $iterm disconnect
+}
+foreach inst $chain {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: [llength $chain] wire buffers removed, [llength $hub_roots] hub roots"
+
+# Trunk geometry
+# The bank pins face the spine at four heights, two banks a height. The
+# trunk runs down the spine's centre line from a root under the pin to a
+# centre buffer midway between the north and the south pairs of rows, and
+# branches as an H: a north and a south buffer midway between their two
+# rows, and a row buffer beside each pair of pins. Every bank is then the
+# same length of wire and the same number of buffers from the pin.
+set west_edges {}
+set east_edges {}
+set rows {}
+foreach iterm $bank_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[[$iterm getInst] getOrient] eq "MY"} {
+    lappend west_edges [$box xMax]
+  } else {
+    lappend east_edges [$box xMin]
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend rows $y $iterm
+}
+if {[dict size $rows] != 4} {
+  error "cts: the bank clock pins lie at [dict size $rows] heights, 4 expected"
+}
+set x_centre [expr {([tcl::mathfunc::max {*}$west_edges] + [tcl::mathfunc::min {*}$east_edges]) / 2}]
+lassign [lsort -integer -decreasing [dict keys $rows]] row0 row1 row2 row3
+set y_north [expr {($row0 + $row1) / 2}]
+set y_south [expr {($row2 + $row3) / 2}]
+set y_centre [expr {($y_north + $y_south) / 2}]
+set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set y_root [expr {[$pin_box yMin] - 3 * $dbu}]
+
+# a trunk buffer centred at x y, driven by input_net; returns its output net
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_BUFFER)] $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Bank trunk
+set root [trunk_buffer clkbuf_trunk_root $x_centre $y_root $port_net]
+set centre [trunk_buffer clkbuf_trunk_centre $x_centre $y_centre $root]
+set north [trunk_buffer clkbuf_trunk_north $x_centre $y_north $centre]
+set south [trunk_buffer clkbuf_trunk_south $x_centre $y_south $centre]
+foreach row [list $row0 $row1 $row2 $row3] parent [list $north $north $south $south] index {0 1 2 3} {
+  set row_net [trunk_buffer clkbuf_trunk_row$index $x_centre $row $parent]
+  foreach iterm [dict get $rows $row] {
+    $iterm connect $row_net
+  }
+}
+
+# Hub tap
+# The hub hangs on the centre buffer, at the middle of the spine where the
+# hub lies, so the hub and the banks share the trunk down to the centre.
+set hub_net [trunk_buffer clkbuf_trunk_hub $x_centre [expr {$y_centre - 2 * $dbu}] $centre]
+foreach iterm $hub_roots {
+  $iterm connect $hub_net
+}
+global_connect
+estimate_parasitics -placement
+
+# Hub delay
+# The hub's flops are clocked with the banks' flops: at the bank pins' mean
+# arrival plus the bank's own mean insertion, from the bank's tree report
+# (late at aged SS). The builder's tree reaches the hub's groups, one for
+# each clock gate and one for each leaf buffer of the ungated flops, early
+# and unevenly. Each group therefore gets a chain of delay buffers at its
+# entry, after a chain shared below each of the builder's roots, in two
+# passes because each chain loads the net before it.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# flop clock pins by the entry of their group: a clock gate's clock pin,
+# or for an ungated flop the input of its leaf buffer
+proc hub_groups {hub_net} {
+  set groups {}
+  foreach pin [hub_clock_pins clk_core] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set entry {}
+    set leaf_input {}
+    while {$net ne $hub_net} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+      if {$leaf_input eq ""} {
+        set leaf_input $input
+      }
+      if {$gate} {
+        set entry $input
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$entry eq ""} {
+      set entry $leaf_input
+    }
+    dict lappend groups $entry $pin
+  }
+  return $groups
+}
+
+proc group_means {groups} {
+  set means {}
+  dict for {entry pins} $groups {
+    dict set means $entry [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  }
+  return $means
+}
+
+lassign [bank_insertion slow] bank_insertion
+set bank_pin_mean [mean [lmap iterm $bank_pins {get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise}]]
+set target [expr {$bank_pin_mean + $bank_insertion}]
+set step $::env(DELAY_STEP)
+set groups [hub_groups $hub_net]
+set means [group_means $groups]
+set shortfalls [lmap value [dict values $means] {expr {$target - $value}}]
+
+# Each of the builder's roots on the hub tap first gets the delay that all
+# groups below it share, so the chains that follow are short.
+proc root_of {entry hub_net} {
+  set inst [$entry getInst]
+  while {1} {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$input getNet] eq $hub_net} {
+      return $input
+    }
+    set inst [[clock_driver [$input getNet]] getInst]
+  }
+}
+
+set root_shortfalls {}
+dict for {entry value} $means {
+  dict lappend root_shortfalls [root_of $entry $hub_net] [expr {$target - $value}]
+}
+set inserted 0
+set shared 0
+dict for {root values} $root_shortfalls {
+  set pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+  for {set index 0} {$index < floor([tcl::mathfunc::min {*}$values] / $step)} {incr index} {
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_hub_delay_$inserted
+    incr inserted
+    incr shared
+  }
+}
+estimate_parasitics -placement
+foreach pass {1 2} {
+  dict for {entry value} [group_means $groups] {
+    set pin [get_pins "[[$entry getInst] getName]/[[$entry getMTerm] getName]"]
+    for {set index 0} {$index < round(($target - $value) / $step)} {incr index} {
+      insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_group_delay_$inserted
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+}
+set means [dict values [group_means $groups]]
+set report [open $reports/cts_hub_delay.txt w]
+puts $report [format "target %.1f ps: bank pins %.1f ps and the bank's own %.1f ps" $target $bank_pin_mean $bank_insertion]
+puts $report [format "groups %d, shortfall %.1f to %.1f ps before, group means %.1f to %.1f ps after" [dict size $groups] \
+  [tcl::mathfunc::min {*}$shortfalls] [tcl::mathfunc::max {*}$shortfalls] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+puts $report "delay buffers $inserted, $shared of them shared by the groups below a root"
+close $report
+
+# Post-tree constraints
+# Port budgets now count from the mean arrival at the registers. The clocks
+# were propagated before the first estimate, because parasitics estimated on
+# ideal clocks stop the next estimate (EST-0104) once the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Trunk nets
+# The trunk runs from a clock pin through the tree buffers to the last
+# buffer level. Dummy loads are buffers with no output net and end no level.
+proc trunk_nets {root_net} {
+  set trunk {}
+  set level [list $root_net]
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+            [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend buffers $inst
+        }
+      }
+      if {[llength $buffers]} {
+        lappend trunk $net
+        foreach inst $buffers {
+          lappend next_level [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set level $next_level
+  }
+  return $trunk
+}
+
+# Trunk rule
+# Trunk nets get double spacing on M6 and M7, and the route stage keeps them
+# there. Double width is left out because M4 to M7 allow rectangles only, and
+# wide wires left RECTONLY markers at their vias in the bank.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk {}
+foreach clock {clk_core pclk} {
+  lappend trunk {*}[trunk_nets [[$block findBTerm $clock] getNet]]
+}
+foreach net $trunk {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "cts: [llength $trunk] trunk nets"
+
+# Tree figures before repair
+write_tree_figures $reports/cts_tree_built.txt
+report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
+report_tns -digits 1 >> $reports/cts_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
+write_worst_paths $reports/cts_worst_before_repair.txt
+
+# Timing repair
+# SLVT is allowed from here on and counted in the reports. The hold buffers
+# can push the scan enable tree past the slew limit, so the electrical repair
+# runs again afterwards. Hold gets a margin because the fast corner is read
+# here with the slow corner's derates, and flat timing reads hold inside a
+# block a few ps worse than the block's view.
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_design
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+write_tree_figures $reports/cts_tree.txt
+sta::with_output_to_variable area {
+  report_design_area
+}
+set report [open $reports/cts.txt w]
+puts $report [string trim $area]
+close $report
+report_worst_slack -max -digits 1 >> $reports/cts.txt
+report_tns -digits 1 >> $reports/cts.txt
+report_worst_slack -min -digits 1 >> $reports/cts.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/cts.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/cts_paths.txt
+write_cell_counts $reports/cts_cells.txt
+write_worst_paths $reports/cts_worst.txt
+
+file mkdir [file dirname $::env(STAGE_OUTPUT)]
+write_db $::env(STAGE_OUTPUT)
