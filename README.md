@@ -20,8 +20,9 @@ in `runs/top-8.png`.
 
 The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
 (run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off: it
-is placed with its scan chains and clock tree built, and its route was still
-in progress at the commit of this page. RTL freeze is declared below. The
+is routed once (run top-14): detailed routing stopped at 13 markers at the
+west banks' pin edges, with setup at -41.9 ps and 427 slew misses, and no
+sign-off has run on it. RTL freeze is declared below. The
 figures come from the runs in `runs/` (table `runs/runs.csv`, the bank's
 sign-off figures in `runs/signoff.csv`) and the sign-off's function checks,
 at the commits named. The specification is in `doc/interface.rst` (ports,
@@ -42,6 +43,8 @@ review findings in `doc/design_review.rst`, and the models in
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
 | top clock tree, flat across the hierarchy | skew 100 ps, insertion 595 ps | 70.8 ps, 381 ps, setup -2.5 ps, hold -25.4 ps (estimate: no top parasitics) | `check-flat-timing-estimate` on the top's tree of top-11 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
+| top clock tree at aged SS (tree report) | skew 100 ps, insertion 595 ps | 66.9 ps, 553.6 ps (estimate) | top-14, 8f1a08f |
+| top detailed route | 0 markers, WNS 0, slew 120 ps | 13 markers, WNS -41.9 ps, 427 slew misses (open) | top-14, 8f1a08f |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
@@ -75,7 +78,8 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- The top's route, GDS and sign-off, and with them flat timing on the final
+- The top's route (13 markers at the west column's bank pin edges), an ECO
+  for its slew and setup, its GDS and sign-off, and with them flat timing on the final
   layouts, the top's trunk and clock-slew checks and the summed IR drop. The
   top's runs so far are top-10 to top-13 in `runs/`.
 - The bank's trunk leaves M5 and M6 in 16 short steps on M4
