@@ -29,3 +29,10 @@ with 427 data pins over the 120 ps slew limit (worst 195.9 ps, on the hub's
 dispatch registers) and one net over the fanout of 24. Sign-off was not run
 on this layout. The next work is the pin access at the west column's bank
 edges and an ECO round like the bank's for slew and setup.
+
+The stage itself ended with STA-0341 after it had written the final
+database, DEF, netlist and SPEF, because its script was edited while it ran.
+The reports after extraction were made in a separate session with the same
+commands, and the GDS was streamed with the make rule's command, so the
+stage has not yet run through in one piece. The picture is
+``runs/top-14.png``.
