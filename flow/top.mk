@@ -1,15 +1,15 @@
 # kaolin_smu flow. Usage: make top-gds (stages top-synth, top-floorplan,
 # top-pdn, top-scan, top-global-place, top-stitch, top-place, top-cts,
-# top-route, top-gds), make top-route-estimate, top-wires, top-image and
+# top-route, top-eco, top-gds), make top-route-estimate, top-wires, top-image and
 # top-route-image
 include flow/common/common.mk
 
 TOP := build/top
 TOP_LOGS := $(TOP)/logs
 
-# The top runs on its own four cores.
-TOP_CPUS ?= 8-11
-TOP_THREADS ?= 4
+# The top runs on eight cores, with the thread count pinned so that runs repeat.
+TOP_CPUS ?= 0-7
+TOP_THREADS ?= 8
 TOP_YOSYS = TMPDIR=/tmp TERM=xterm taskset -c $(TOP_CPUS) yosys -q -c
 TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -exit
 
@@ -65,12 +65,12 @@ TOP_TRUNK_LAYER := M7
 TOP_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
 # The routed bank's clock arrival at its flops (mean, min, max in ps), late
 # at aged SS and early at FF, from the bank's tree report of the database
-# that wrote build/bank/views (reports/eco2_tree.txt). Its views carry clock
+# that wrote build/bank/views (reports/eco_slew_tree.txt). Its views carry clock
 # tree paths well short of the arrivals that the bank's own timing gives
 # (SS views of the first routed bank: 158 to 281 ps, against 277 to 336), so
 # the hub is balanced to these figures instead.
-TOP_BANK_INSERTION_SLOW := 298.8 268.4 325.9
-TOP_BANK_INSERTION_FAST := 142.5 128.1 158.0
+TOP_BANK_INSERTION_SLOW := 298.9 268.7 326.3
+TOP_BANK_INSERTION_FAST := 142.5 128.3 158.0
 # One delay buffer adds about this many ps, late at aged SS.
 TOP_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 TOP_DELAY_STEP := 25
@@ -82,6 +82,13 @@ TOP_CLOCK_LAYERS := M6-M7
 TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_CLOCK_ADJUSTMENT := 0.10
 TOP_ROUTE_END_ITERATION := 20
+# The route stage repairs on global-route parasitics, which read 32 ps of
+# setup and most slew misses short of the extracted layout (run top-14), so
+# it repairs to these margins (ps and percent).
+TOP_ROUTE_SETUP_MARGIN := 20
+TOP_ROUTE_SLEW_MARGIN := 20
+# Extracted parasitics leave the ECO within a few ps of sign-off.
+TOP_ECO_SETUP_MARGIN := 5
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORNER) \
@@ -100,7 +107,7 @@ TOP_CTS_ENV = CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFF
 TOP_ROUTE_ENV = CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_ADJUSTMENT=$(TOP_CLOCK_ADJUSTMENT) \
   ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) FILL_CELLS="$(TOP_FILL_CELLS)" \
   BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
-  TRUNK_LAYER=$(TOP_TRUNK_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  TRUNK_LAYER=$(TOP_TRUNK_LAYER) SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 TOP_KIT = flow/common/kit.tcl flow/top/views.tcl
 
@@ -113,12 +120,14 @@ TOP_STITCH := $(TOP)/stitch/kaolin_smu.odb
 TOP_CHAINS := $(TOP)/scan/chains.txt
 TOP_PLACE := $(TOP)/place/kaolin_smu.odb
 TOP_CTS := $(TOP)/cts/kaolin_smu.odb
+TOP_ROUTED := $(TOP)/routed/kaolin_smu.odb
+TOP_ECO := $(TOP)/eco/kaolin_smu.odb
 TOP_FINAL := $(TOP)/final/kaolin_smu.odb
 TOP_GDS := $(TOP)/final/kaolin_smu.gds
 TOP_ROUTE_ESTIMATE := $(TOP)/route_estimate/kaolin_smu.odb
 TOP_TIMING = $(TOP_SDC) constraints/long_life_grade.tcl
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-cts top-route top-gds \
+.PHONY: top-bump-sources top-views top-synth top-floorplan top-pdn top-scan top-global-place top-stitch top-place top-cts top-route top-eco top-gds \
   top-route-estimate top-wires top-image top-route-image
 
 top-views: $(TOP_VIEW_FILES)
@@ -130,7 +139,8 @@ top-global-place: $(TOP_GLOBAL_PLACE)
 top-stitch: $(TOP_STITCH)
 top-place: $(TOP_PLACE)
 top-cts: $(TOP_CTS)
-top-route: $(TOP_FINAL)
+top-route: $(TOP_ROUTED)
+top-eco: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 top-route-estimate: $(TOP_ROUTE_ESTIMATE)
 top-wires: $(TOP)/reports/wires.txt
@@ -209,10 +219,31 @@ $(TOP_CTS): $(TOP)/cts.stamp
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
 	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
-	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
-$(TOP_FINAL): $(TOP)/route.stamp
+	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN)
+$(TOP_ROUTED): $(TOP)/route.stamp
 	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP)/reports/route.txt
+
+# ECO rounds on the routed top, on extracted parasitics. The first starts
+# from the route stage's database before fill, the second from the first's.
+TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
+  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN)
+TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl
+TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_OPENROAD) flow/top/eco.tcl
+$(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
+	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
+	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS)
+$(TOP_ECO): $(TOP)/eco.stamp
+	@$(call run,$(TOP_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(TOP)/routed/kaolin_smu.spef DRC_FILE=$(TOP)/reports/route_drc.rpt \
+	  STAGE_INPUT=$(TOP)/route/kaolin_smu.odb STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
+	@cat $(TOP)/reports/eco1.txt
+$(TOP)/eco2.stamp: $(TOP_ECO) FORCE
+	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
+	  $(TOP_ECO) $(TOP)/eco/kaolin_smu.spef $(TOP)/reports/eco1_drc.rpt $(TOP_ECO_SETTINGS)
+$(TOP_FINAL): $(TOP)/eco2.stamp
+	@$(call run,$(TOP_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(TOP)/eco/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco1_drc.rpt \
+	  STAGE_INPUT=$(TOP_ECO) STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
+	@cat $(TOP)/reports/eco2.txt
 
 # GDS
 # The banks come in as the bank's own GDS, and the register file inside
@@ -250,3 +281,10 @@ top-image: $(TOP_PLACE)
 	@$(call run,$(TOP_LOGS)/image.log,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_PLACE) IMAGE_FILE=$(TOP)/place/kaolin_smu.png IMAGE_RESOLUTION=0.4 $(TOP_OPENROAD) flow/top/layout_image.tcl)
 top-route-image: $(TOP_FINAL)
 	@$(call run,$(TOP_LOGS)/route_image.log,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_FINAL) IMAGE_FILE=$(TOP)/final/kaolin_smu.png IMAGE_RESOLUTION=0.4 IMAGE_KIND=route $(TOP_OPENROAD) flow/top/layout_image.tcl)
+
+# Bump source points for sign-off's IR check, from the power grid. The
+# output is committed, so that sign-off reads it from a clean checkout.
+top-bump-sources: $(TOP_PDN) flow/top/bump_sources.tcl
+	@$(call run,$(TOP_LOGS)/bump_sources.log,BANK_VIEWS=$(TOP_VIEWS) STAGE_INPUT=$(TOP_PDN) SOURCES_FILE=signoff/kaolin_smu.sources.toml \
+	  taskset -c $(TOP_CPUS) openroad -no_init -exit flow/top/bump_sources.tcl)
+	@tail -n 1 $(TOP_LOGS)/bump_sources.log

@@ -1,4 +1,4 @@
-include = "signoff/kaolin_smu.limits.toml"
+include = ["signoff/kaolin_smu.limits.toml", "signoff/kaolin_smu.sources.toml"]
 design = "designs/kaolin_smu.json"
 patience = 4
 

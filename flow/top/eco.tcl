@@ -1,0 +1,109 @@
+# kaolin_smu ECO round on the routed database: the router's leftover markers, slew, setup and hold on extracted parasitics, then an incremental route
+source flow/top/views.tcl
+source flow/top/corners.tcl
+source flow/top/tree_figures.tcl
+source flow/common/reports.tcl
+read_top_repair_corners
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $rc_script
+set_wire_rc -clock -layer $::env(TRUNK_LAYER)
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(CLOCK_LAYERS) $::env(CLOCK_ADJUSTMENT)
+
+# Extracted parasitics of the routed top
+set round $::env(ECO_ROUND)
+read_spef -corner slow $::env(SPEF_FILE)
+read_spef -corner fast $::env(SPEF_FILE)
+report_worst_slack -max -digits 1 > $reports/eco${round}_before.txt
+report_tns -digits 1 >> $reports/eco${round}_before.txt
+report_worst_slack -min -digits 1 >> $reports/eco${round}_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco${round}_before.txt
+
+if {$round > 1} {
+  remove_fillers
+}
+
+# Cells before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Router markers
+# The route stage can end with a few shorts where a wire to a bank pin runs
+# into the bank's obstruction (run top-14: 12 shorts at the west column's pin
+# edge). The wires of every net that a marker names, and of every net on a
+# standard cell within 3 um of a marker, are taken up and routed again.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {3 * $dbu}]
+set marker_nets {}
+set marker_boxes {}
+if {[file exists $::env(DRC_FILE)]} {
+  set file [open $::env(DRC_FILE)]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL"} {
+        dict set marker_nets [$net getName] $net
+      }
+    }
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend marker_boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach marker $marker_boxes {
+    lassign $marker x0 y0 x1 y1
+    if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marker_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $marker_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets near them to route again"
+
+# Repair
+# Nets that the repair touches fall back to the wire load model until the
+# next extraction. Setup repair keeps every buffer, so that it undoes no slew
+# repair, and hold is mended only where the ECO's own changes break it,
+# since the route stage repaired it to its margin.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0 -verbose
+
+# Placement, wires, route, fill and final views
+# The tail is the bank's. It writes its clock report through
+# write_clock_figures, which at the top is the tree report across the
+# hierarchy.
+proc write_clock_figures {file} {
+  write_tree_figures $file
+}
+set moved {}
+set report_prefix eco$round
+source flow/bank/eco_route.tcl
+write_worst_paths $reports/${report_prefix}_worst.txt
