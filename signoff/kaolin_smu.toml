@@ -63,3 +63,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and the chains are stitched after global placement"
+
+# clock-domain crossings between the APB slave (pclk) and the configuration core (clk_core)
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg", "core_ready_reg", "request_reg"]
+reason = "four-phase request and acknowledge, and the core's out-of-reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_reset_sync.stage1_reg"]
+reason = "core reset asserted asynchronously at the pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_slave.u_reset_sync.stage1_reg"]
+reason = "APB reset asserted asynchronously at the pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_lo[*]_reg", "read_hi[*]_reg"]
+to = ["u_apb_slave.entry_lo[*]_reg", "u_apb_slave.entry_hi[*]_reg"]
+reason = "read data held by the core from its acknowledge until the request falls, captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_wdata[*]_reg", "request_bank[*]_reg", "request_addr[*]_reg", "request_op[*]_reg"]
+reason = "command held by the APB side from its request until the acknowledge falls, read by the core on the synchronized request"
