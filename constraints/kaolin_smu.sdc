@@ -107,8 +107,9 @@ set_false_path -hold -from [get_ports presetn]
 
 # scan enable into the pclk chain
 # The synthesized netlist has no scan flops yet, and then no such path.
+# Sign-off holds scan_en in both modes, so the paths exist only in the flow.
 set pclk_scan_enables [get_pins -quiet -of_objects [all_registers -clock pclk] -filter "name == SE"]
-if {[llength $pclk_scan_enables]} {
+if {[llength $pclk_scan_enables] && !$signoff_run} {
   # scan_en is timed against clk_core and switches only between shift and
   # capture, so its paths into the pclk flops are bounded like a crossing.
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports scan_en] -to $pclk_scan_enables
