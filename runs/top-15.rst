@@ -71,6 +71,61 @@ limit. The tree report of round two reads, late at aged SS::
     slow   skew across the hierarchy 65.0 ps, insertion 545.3 ps, hub less bank flops 1.3 ps
 
 The route stage took 74 minutes (global route about 30 of them), and each ECO
-round about 12. The own trunk check fails on this layout: 74 trunk segments
-leave M6 and M7, 29 of them as V5 vias, on the tree's root, row and north and
-south trunk nets. The picture is ``runs/top-15.png``.
+round about 12. The picture is ``runs/top-15.png``.
+
+Sign-off and the own checks
+---------------------------
+
+The first full sign-off run of the top on this layout (both modes, DRC
+included, 12 jobs, about 30 minutes) ended ``SIGNOFF FAIL`` with 23 checks
+passed, among them DRC, LVS, slack, corners, gatesim, equiv, power and levels.
+It failed:
+
+- crossings, because the configuration listed no crossing. The entries were
+  added and crossings passed 7 of 7 in a run of its own.
+- exceptions, on two flow-only exceptions on scan_en (see the SDC), now
+  left out of sign-off.
+- routing, on the one M2 marker above::
+
+      fail rules/Metal_Spacing/M2: 1 ... inst:u_bank2 and net36022 at 135.925 276.867 um
+
+- clocks and electrical, on slew::
+
+      fail slew/func/TT: 113.54 ps (at most 60), gen_pipe[1].u_collector.gen_buffer[6].u_buffer.write_slot[1]_reg/CLK; 44 of 6332 pins over
+      fail slew/func/SS: 21 pins over; worst wire47102/A 0.1529 ns (at most 0.12), wire43185/A 0.1496 ns (at most 0.12)
+
+- ir, with the bumps as source points::
+
+      fail drop/VDD: 2.9335 % (at most 2.5), 18.5 mV at u_bank1 (238.869, 330.045)
+      fail drop/VSS: 2.6908 % (at most 2.5), 17 mV at u_bank6 (72.981, 46.173)
+
+- record, since the top had no recorded figures.
+
+The project's own checks on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, aged SS
+     - pass: skew 66.1 ps late, insertion 543.5 ps, setup +0.5 ps (a
+       bank-to-collector path), hold +2.6 ps
+   * - flat timing, FF
+     - pass: skew 47.1 ps, insertion 318.8 ps, hold +12.5 ps
+   * - clock-pin slew
+     - fail: 145 pins over 60 ps at aged SS (worst 126.9 ps), 69 at TT, 47 at FF
+   * - trunk layers
+     - fail: 74 wires and vias off M6 and M7 on 10 of 327 trunk nets, among
+       them a 42 um M5 run of the root trunk at the north end
+   * - scan shift
+     - pass: 113 chains, 402 clk_core and 186 pclk shifts
+   * - SLVT share
+     - pass: 0.74% (247 of 33,377 cells)
+   * - top floorplan
+     - pass: channels 9.954 and 10.002 um, 528 west pins in order
+
+The clock slew and the IR drop are the next work. The hub's delay chains
+are BUFx2 cells placed at their groups, and each drives a leaf wire that is
+too long for it at 60 ps. The grid reaches each bank only where an M7 strap
+pair crosses its M6 pins.

@@ -8,27 +8,29 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed bank](runs/bank-8.png)
+![routed top](runs/top-15.png)
 
-The routed bank (run bank-8), with its clock nets drawn: the port edge on the
-west, the logic behind it, and the eight macros as two mirrored pairs a row
-on the east, each pair facing a shared logic channel. The top's placement,
-with the eight banks in two columns and the top logic in the 40 um spine, is
-in `runs/top-8.png`.
+The routed top (run top-15): the eight banks in two columns, the west column
+mirrored so that every bank's pin edge faces the 40 um spine, which holds the
+top logic, and the pipeline pins on the west edge. The routed bank, with its
+eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
 
 ## Status
 
 The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
-(run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off: it
-is routed once (run top-14): detailed routing stopped at 13 markers at the
-west banks' pin edges, with setup at -41.9 ps and 427 slew misses, and no
-sign-off has run on it. RTL freeze is declared below. The
-figures come from the runs in `runs/` (table `runs/runs.csv`, the bank's
-sign-off figures in `runs/signoff.csv`) and the sign-off's function checks,
-at the commits named. The specification is in `doc/interface.rst` (ports,
-registers, outcomes) and `doc/plan.rst` (floorplan, clocks, budgets), the
-review findings in `doc/design_review.rst`, and the models in
-`doc/models.rst`.
+(run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off. It
+is routed against the signed-off bank, with two ECO rounds, and streamed to
+GDS (run top-15, commit 912af59). Its first full sign-off run in both modes
+passed 23 checks, DRC, LVS and timing at every corner among them, and
+failed on clock and data slew, the IR drop, one routing marker and three
+configuration faults since mended (listed under Open). Flat timing across
+the hierarchy passes on the final layouts of both levels. RTL freeze is
+declared below. The figures come from the runs in `runs/` (table
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
+function checks, at the commits named. The specification is in
+`doc/interface.rst` (ports, registers, outcomes) and `doc/plan.rst`
+(floorplan, clocks, budgets), the review findings in
+`doc/design_review.rst`, and the models in `doc/models.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,22 +43,27 @@ review findings in `doc/design_review.rst`, and the models in
 | bank power at aged SS, sustained workload | | 12.9 mW (10.3 mW in the macros) | bank-8, acef2bc |
 | bank trunk on M5 and M6 | every segment | 16 steps of 0.12 to 0.22 um on M4 (open) | `check-trunk-bank` on bank-8 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| top clock tree, flat across the hierarchy | skew 100 ps, insertion 595 ps | 70.8 ps, 381 ps, setup -2.5 ps, hold -25.4 ps (estimate: no top parasitics) | `check-flat-timing-estimate` on the top's tree of top-11 |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 66.1 ps, 543.5 ps (FF: 47.1 ps, 318.8 ps) | `check-flat-timing` on top-15 and bank-8 |
+| flat timing across the hierarchy | setup at aged SS, hold at FF | +0.5 ps, +12.5 ps (hold at aged SS +2.6 ps) | `check-flat-timing` on top-15 and bank-8 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
-| top clock tree at aged SS (tree report) | skew 100 ps, insertion 595 ps | 66.9 ps, 553.6 ps (estimate) | top-14, 8f1a08f |
-| top detailed route | 0 markers, WNS 0, slew 120 ps | 13 markers, WNS -41.9 ps, 427 slew misses (open) | top-14, 8f1a08f |
+| top sign-off | SIGNOFF PASS | FAIL: 23 checks pass (DRC, LVS, slack, corners, gatesim, equiv, power, levels); slew, IR, 1 routing marker open | top-15, 912af59 |
+| top detailed route | 0 markers | 1 M2 spacing marker at u_bank2's pin edge (open) | top-15, 912af59 |
+| top setup at aged SS, hold at FF (flow's extraction) | 0 ps | +6.0 ps, +3.6 ps; sign-off slack passes | top-15, 912af59 |
+| top clock-pin slew | 60 ps | 126.9 ps at aged SS, 145 pins over (open) | `check-clock-slew-top` on top-15 |
+| top data slew | 120 ps | 152.9 ps at aged SS, 21 pins over (open) | top-15, 912af59 |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 2.93%, VSS 2.69% (open) | top-15, 912af59 |
+| top trunk on M6 and M7 | every segment | 74 wires and vias off them on 10 of 327 trunk nets (open) | `check-trunk-top` on top-15 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
 | bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
-| SLVT share | at most 32% | bank 0.26% routed; top 0.00% placed | `check-slvt-bank` on bank-8, top-9 |
-| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 pairs pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the placed top |
+| SLVT share | at most 32% | bank 0.26%, top 0.74%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-15 |
+| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 pairs pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-15 |
 | mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, acef2bc |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 | sign-off mutants, 4ff07fb and later |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
-| top routing, GDS, sign-off, IR sum | see the limits | not reached yet | |
 
 Figures that pass through the register file rest on its typical-only view,
 derated, so they are estimates.
@@ -78,18 +85,30 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- The top's route (13 markers at the west column's bank pin edges), an ECO
-  for its slew and setup, its GDS and sign-off, and with them flat timing on the final
-  layouts, the top's trunk and clock-slew checks and the summed IR drop. The
-  top's runs so far are top-10 to top-13 in `runs/`.
-- The bank's trunk leaves M5 and M6 in 16 short steps on M4
-  (`signoff/pending`, run bank-8). The detailed router has no layer bound for
-  one net.
+- Top clock slew: 145 clock pins over 60 ps at aged SS (worst 126.9 ps),
+  on the hub's delay chains, the trunk's centre buffer and two collector
+  leaves (sign-off clocks, own clock-slew check; `signoff/pending`).
+- Top data slew: 21 pins over 120 ps at aged SS after two ECO rounds; the top
+  has no driver-upsizing stage like the bank's yet.
+- Top IR drop: VDD 2.93% and VSS 2.69% against 2.5% with the bumps as
+  source points, so the summed drop of both levels is over as well. The
+  banks meet the grid only under the M7 strap pairs.
+- One M2 spacing marker at `u_bank2`'s pin edge, which the ECO router leaves.
+- Trunk layers: the top's trunk leaves M6 and M7 on 10 nets (74 wires and
+  vias), and the bank's in 16 short steps on M4 (run bank-8). The detailed
+  router has no layer bound for one net.
+- The top's first full sign-off run also failed on three configuration faults
+  that were then mended: no crossing entries (crossings then passed 7 of 7
+  alone), two flow-only scan_en exceptions (left out of sign-off since
+  commit ef95889), and no recorded figures. The layout of top-15 was built
+  before that SDC change, which leaves the constraints that the flow reads as
+  they were, but its stamps make `make` rebuild the top's stages.
 - Survivors of other mutant draws at the top: config `return_valid` at
   --seed 2, and at --seed 3 a bank response slot and a bank stage-E valid
   held through reset and a pipeline's bank counter incremented during reset.
   Each changes the ports only with a reset shorter than the specification's
   minimum, or not at all, as argued in the commit messages; they stay listed.
+
 ## Build and test
 
 Required tools, as installed on the build machine: `signoff` (the project's
@@ -118,6 +137,8 @@ Other targets:
 | `make cases` | regenerates `tests/cases/*.mem` from the reference model |
 | `make bank-place`, `make top-place` | each level through placement |
 | `make bank-eco`, `make bank-views` | the bank through routing, the ECO stages and GDS, and its views for the top |
+| `make top-gds TOP_BANK_VIEWS=routed` | the top through routing and its two ECO rounds to GDS, against the routed bank's views |
+| `make top-bump-sources` | regenerates `signoff/kaolin_smu.sources.toml`, the bump source points of the top's IR check |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off at each, then the project's own checks (hours) |
 | `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode at aged SS |
 | `make own-checks`, `make own-checks-bad` | trunk layers, clock-pin slew, summed IR drop and the top floorplan, and each on a bad input, where it must fail |
