@@ -181,3 +181,8 @@ out, and 1.0 mW for each of the 64 SRAM macros. The drop in the bumps, the
 package and the chip's supply above them is the chip's. If the chip's bump
 sites over the unit are sparser than the model, the top's share must be
 computed again with the chip's bump map.
+
+The current layout does not meet the top's share yet. Its sign-off run (run
+top-15) read 2.93% on VDD and 2.69% on VSS at the top alone, with the bumps
+modelled as source points under each pad on the M9 straps
+(``signoff/kaolin_smu.sources.toml``, written by ``make top-bump-sources``).
