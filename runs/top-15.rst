@@ -125,7 +125,11 @@ The project's own checks on this layout:
    * - top floorplan
      - pass: channels 9.954 and 10.002 um, 528 west pins in order
 
-The clock slew and the IR drop are the next work. The hub's delay chains
-are BUFx2 cells placed at their groups, and each drives a leaf wire that is
-too long for it at 60 ps. The grid reaches each bank only where an M7 strap
-pair crosses its M6 pins.
+The clock slew and the IR drop are the next work. Reading the drivers of
+the worst clock pins on the final database (aged SS) shows three causes. The
+root trunk buffer drives the whole segment down to the centre buffer alone
+(123 ps at ``clkbuf_trunk_centre/A``). The builder's upper level of the hub's
+register tree, a BUFx12 (``clkbuf_1_0_0_clk_core_regs``), drives the inputs
+of 13 delay chains spread over the hub. And one leaf BUFx8 drives 21 flops
+as far apart as a collector buffer and the dispatch registers. The grid
+reaches each bank only where an M7 strap pair crosses its M6 pins.

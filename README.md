@@ -85,9 +85,10 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Top clock slew: 145 clock pins over 60 ps at aged SS (worst 126.9 ps),
-  on the hub's delay chains, the trunk's centre buffer and two collector
-  leaves (sign-off clocks, own clock-slew check; `signoff/pending`).
+- Top clock slew: 145 clock pins over 60 ps at aged SS (worst 126.9 ps).
+  The root trunk buffer drives the spine alone down to the centre buffer, and
+  the builder's upper levels of the hub's register tree and one leaf drive
+  too wide a spread (sign-off clocks, own clock-slew check; `signoff/pending`).
 - Top data slew: 21 pins over 120 ps at aged SS after two ECO rounds; the top
   has no driver-upsizing stage like the bank's yet.
 - Top IR drop: VDD 2.93% and VSS 2.69% against 2.5% with the bumps as
