@@ -131,5 +131,18 @@ root trunk buffer drives the whole segment down to the centre buffer alone
 (123 ps at ``clkbuf_trunk_centre/A``). The builder's upper level of the hub's
 register tree, a BUFx12 (``clkbuf_1_0_0_clk_core_regs``), drives the inputs
 of 13 delay chains spread over the hub. And one leaf BUFx8 drives 21 flops
-as far apart as a collector buffer and the dispatch registers. The grid
-reaches each bank only where an M7 strap pair crosses its M6 pins.
+as far apart as a collector buffer and the dispatch registers. The IR map of the sign-off run (VDD, worst drop in mV over 50 um squares,
+north at the top, west at the left) puts the worst top cells in the north
+margin::
+
+    10.7  15.4  12.0   8.8  15.4  14.2   8.7
+     5.3  11.0   7.3   3.5  10.7   8.9   3.3
+     5.5  10.0   7.0   3.8  10.3   8.8   3.4
+     4.8   9.3   6.6   3.1   9.1   7.7   2.7
+     3.3   9.6   6.0   3.0   9.5   7.5   2.1
+
+(rows of channel cells only left out). The last VDD bump row is at y = 318.5
+um, 57 um below the die's north edge, where the plan claims that no point is
+more than 35 um from a bump, and each 18 um pad covers only one M9 strap of
+its rail, since the straps of a rail are 21.6 um apart. The bump model and
+the M9 pitch are the next changes to look at.
