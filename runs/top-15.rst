@@ -141,8 +141,9 @@ margin::
      4.8   9.3   6.6   3.1   9.1   7.7   2.7
      3.3   9.6   6.0   3.0   9.5   7.5   2.1
 
-(rows of channel cells only left out). The last VDD bump row is at y = 318.5
-um, 57 um below the die's north edge, where the plan claims that no point is
-more than 35 um from a bump, and each 18 um pad covers only one M9 strap of
+(bands where only the spine holds cells are left out). The last VDD bump row
+is at y = 318.5 um, 57 um below the die's north edge. The plan's figure of
+35 um at most from a bump holds inside the bump grid only, and the north
+margin lies outside it. Each 18 um pad covers only one M9 strap of
 its rail, since the straps of a rail are 21.6 um apart. The bump model and
 the M9 pitch are the next changes to look at.
