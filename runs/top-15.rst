@@ -101,6 +101,12 @@ It failed:
 
 - record, since the top had no recorded figures.
 
+A second full run with ``--record``, after the crossing entries and the SDC
+change, passed 25 checks and failed on routing, ir, clocks and electrical
+only, with the figures above (setup +5.96 ps at aged SS, hold +5.25 ps, power
+114.1 mW, 2,668 s with 7 jobs). Its verdict is ``SIGNOFF FAIL``, because
+the pending rows for those four were written while it ran.
+
 The project's own checks on this layout:
 
 .. list-table::
@@ -124,6 +130,8 @@ The project's own checks on this layout:
      - pass: 0.74% (247 of 33,377 cells)
    * - top floorplan
      - pass: channels 9.954 and 10.002 um, 528 west pins in order
+   * - summed IR drop
+     - fail: VDD 20.01 mV (3.18%), VSS 19.23 mV (3.05%) against 2.5%
 
 The clock slew and the IR drop are the next work. Reading the drivers of
 the worst clock pins on the final database (aged SS) shows three causes. The

@@ -20,11 +20,12 @@ eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
 The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
 (run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off. It
 is routed against the signed-off bank, with two ECO rounds, and streamed to
-GDS (run top-15, commit 912af59). Its first full sign-off run in both modes
-passed 23 checks, DRC, LVS and timing at every corner among them, and
-failed on clock and data slew, the IR drop, one routing marker and three
-configuration faults since mended (listed under Open). Flat timing across
-the hierarchy passes on the final layouts of both levels. RTL freeze is
+GDS (run top-15, commit 912af59). Its recorded sign-off run in both modes
+passes 25 checks, DRC, LVS and timing at every corner among them (setup
++6.0 ps at aged SS, hold +5.3 ps), and fails on clock and data slew, the IR
+drop and one routing marker, each listed under Open and in `signoff/pending`.
+Flat timing across the hierarchy passes on the final layouts of both levels.
+RTL freeze is
 declared below. The figures come from the runs in `runs/` (table
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
 function checks, at the commits named. The specification is in
@@ -46,12 +47,14 @@ function checks, at the commits named. The specification is in
 | clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 66.1 ps, 543.5 ps (FF: 47.1 ps, 318.8 ps) | `check-flat-timing` on top-15 and bank-8 |
 | flat timing across the hierarchy | setup at aged SS, hold at FF | +0.5 ps, +12.5 ps (hold at aged SS +2.6 ps) | `check-flat-timing` on top-15 and bank-8 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | FAIL: 23 checks pass (DRC, LVS, slack, corners, gatesim, equiv, power, levels); slew, IR, 1 routing marker open | top-15, 912af59 |
+| top sign-off | SIGNOFF PASS | FAIL: 25 checks pass (DRC, LVS, slack, corners, crossings, gatesim, equiv, power, levels); slew, IR, 1 routing marker open | top-15, 912af59 |
 | top detailed route | 0 markers | 1 M2 spacing marker at u_bank2's pin edge (open) | top-15, 912af59 |
-| top setup at aged SS, hold at FF (flow's extraction) | 0 ps | +6.0 ps, +3.6 ps; sign-off slack passes | top-15, 912af59 |
+| top setup at aged SS, hold at FF | 0 ps | +6.0 ps, +5.3 ps (extracted, 5% OCV) | top-15, 912af59 |
+| top power at aged SS, sustained workload | | 114.1 mW, the eight banks included | top-15, 912af59 |
 | top clock-pin slew | 60 ps | 126.9 ps at aged SS, 145 pins over (open) | `check-clock-slew-top` on top-15 |
 | top data slew | 120 ps | 152.9 ps at aged SS, 21 pins over (open) | top-15, 912af59 |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 2.93%, VSS 2.69% (open) | top-15, 912af59 |
+| IR drop of both levels summed | 2.5% per rail | VDD 3.18%, VSS 3.05% (open) | `check-ir-sum` on top-15 and bank-8 |
 | top trunk on M6 and M7 | every segment | 74 wires and vias off them on 10 of 327 trunk nets (open) | `check-trunk-top` on top-15 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
@@ -92,18 +95,19 @@ the floorplan of top-13, which places the bank at that size.
 - Top data slew: 21 pins over 120 ps at aged SS after two ECO rounds; the top
   has no driver-upsizing stage like the bank's yet.
 - Top IR drop: VDD 2.93% and VSS 2.69% against 2.5% with the bumps as
-  source points, so the summed drop of both levels is over as well. The
-  banks meet the grid only under the M7 strap pairs.
+  source points, so the summed drop of both levels (3.18% and 3.05%) is over
+  as well. The worst top cells lie in the north margin, outside the bump
+  grid, and each pad covers only one M9 strap of its rail.
 - One M2 spacing marker at `u_bank2`'s pin edge, which the ECO router leaves.
 - Trunk layers: the top's trunk leaves M6 and M7 on 10 nets (74 wires and
   vias), and the bank's in 16 short steps on M4 (run bank-8). The detailed
   router has no layer bound for one net.
-- The top's first full sign-off run also failed on three configuration faults
-  that were then mended: no crossing entries (crossings then passed 7 of 7
-  alone), two flow-only scan_en exceptions (left out of sign-off since
-  commit ef95889), and no recorded figures. The layout of top-15 was built
-  before that SDC change, which leaves the constraints that the flow reads as
-  they were, but its stamps make `make` rebuild the top's stages.
+- The top's first full sign-off run also failed on three configuration
+  faults, mended before the recorded run: no crossing entries, two flow-only
+  scan_en exceptions (left out of sign-off since commit ef95889), and no
+  recorded figures. The layout of top-15 was built before that SDC change,
+  which leaves the constraints that the flow reads as they were, but its
+  stamps make `make` rebuild the top's stages.
 - Survivors of other mutant draws at the top: config `return_valid` at
   --seed 2, and at --seed 3 a bank response slot and a bank stage-E valid
   held through reset and a pipeline's bank counter incremented during reset.
