@@ -20,13 +20,12 @@ eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
 The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
 (run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off. It
 is routed against the signed-off bank, with two ECO rounds, and streamed to
-GDS (run top-15, commit 912af59). Its recorded sign-off run in both modes
-passes 25 checks, DRC, LVS and timing at every corner among them (setup
+GDS (run top-15, layout from commit 912af59). Its recorded sign-off run in
+both modes, at commit ef95889, passes 25 checks, DRC, LVS and timing at every corner among them (setup
 +6.0 ps at aged SS, hold +5.3 ps), and fails on clock and data slew, the IR
 drop and one routing marker, each listed under Open and in `signoff/pending`.
 Flat timing across the hierarchy passes on the final layouts of both levels.
-RTL freeze is
-declared below. The figures come from the runs in `runs/` (table
+RTL freeze is declared below. The figures come from the runs in `runs/` (table
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
 function checks, at the commits named. The specification is in
 `doc/interface.rst` (ports, registers, outcomes) and `doc/plan.rst`
