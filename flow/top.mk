@@ -61,8 +61,19 @@ TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_DIAMETER := 30
 TOP_CTS_GATE_CLUSTER_SIZE := 8
 TOP_CTS_GATE_CLUSTER_DIAMETER := 40
+# The builder's slew table and wire buffers. Its default table went to the
+# Liberty limit and left a BUFx12 driving 13 groups across the hub (run
+# top-15, 112 ps at FF on the routed top).
+TOP_CTS_MAX_SLEW := 45
+TOP_CTS_BUFFER_DISTANCE := 50
 TOP_TRUNK_LAYER := M7
 TOP_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
+# Clock nets are split where a load's slow-corner slew on placement
+# estimates passes this target (ps), which leaves room for the routed
+# wires under the 60 ps limit.
+TOP_CLOCK_SLEW_TARGET := 45
+TOP_CLOCK_SPLIT_DIAMETER := 40
+TOP_CLOCK_SPLIT_BUFFER := BUFx8_ASAP7_75t_L
 # The routed bank's clock arrival at its flops (mean, min, max in ps), late
 # at aged SS and early at FF, from the bank's tree report of the database
 # that wrote build/bank/views (reports/eco_slew_tree.txt). Its views carry clock
@@ -71,9 +82,11 @@ TOP_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
 # the hub is balanced to these figures instead.
 TOP_BANK_INSERTION_SLOW := 298.9 268.7 326.3
 TOP_BANK_INSERTION_FAST := 142.5 128.3 158.0
-# One delay buffer adds about this many ps, late at aged SS.
-TOP_DELAY_BUFFER := BUFx2_ASAP7_75t_L
-TOP_DELAY_STEP := 25
+# One delay buffer adds about this many ps, late at aged SS. The chains
+# also repeat the wire to their group, and a BUFx2 drove its last 64 um to
+# 79 ps on placement estimates, so they are BUFx4.
+TOP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+TOP_DELAY_STEP := 22
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 12
 
@@ -101,7 +114,9 @@ TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORN
 TOP_CTS_ENV = CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
   CTS_GATE_CLUSTER_SIZE=$(TOP_CTS_GATE_CLUSTER_SIZE) CTS_GATE_CLUSTER_DIAMETER=$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
-  TRUNK_LAYER=$(TOP_TRUNK_LAYER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP) \
+  CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) \
+  TRUNK_LAYER=$(TOP_TRUNK_LAYER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) CLOCK_SLEW_TARGET=$(TOP_CLOCK_SLEW_TARGET) \
+  CLOCK_SPLIT_DIAMETER=$(TOP_CLOCK_SPLIT_DIAMETER) CLOCK_SPLIT_BUFFER=$(TOP_CLOCK_SPLIT_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP) \
   BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 TOP_ROUTE_ENV = CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_ADJUSTMENT=$(TOP_CLOCK_ADJUSTMENT) \
@@ -210,7 +225,7 @@ $(TOP)/cts.stamp: $(TOP_PLACE) FORCE
 	@$(STAMP) $@ flow/top/cts.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
 	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
 	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
-	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) clock=$(TOP_CLOCK_LAYERS) \
+	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) builder=$(TOP_CTS_MAX_SLEW)/$(TOP_CTS_BUFFER_DISTANCE) split=$(TOP_CLOCK_SLEW_TARGET)/$(TOP_CLOCK_SPLIT_DIAMETER)/$(TOP_CLOCK_SPLIT_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) clock=$(TOP_CLOCK_LAYERS) \
 	  bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
 $(TOP_CTS): $(TOP)/cts.stamp
 	@$(call run,$(TOP_LOGS)/cts.log,$(TOP_ENV) $(TOP_CTS_ENV) STAGE_INPUT=$(TOP_PLACE) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)

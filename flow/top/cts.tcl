@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
 # The builder takes each clock gate's pin as a macro sink. Clustering those
 # by at most 8 within 40 um, in place of its own 4 within 250 um, brought
 # the spread between the gates' groups from 105 to 68 ps.
+configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
@@ -116,6 +118,33 @@ if {[dict size $rows] != 4} {
   error "cts: the bank clock pins lie at [dict size $rows] heights, 4 expected"
 }
 set x_centre [expr {([tcl::mathfunc::max {*}$west_edges] + [tcl::mathfunc::min {*}$east_edges]) / 2}]
+
+# The spine's centre line fell beside an M7 supply strap in run top-15, and
+# the router took 42 um of the vertical trunk down M5 under it. The trunk is
+# moved to the middle of the nearest gap of at least 2 um between M7 straps.
+set strap_edges {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend strap_edges [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strap_edges [lsort -unique -integer -index 0 $strap_edges]
+set best_gap ""
+foreach left [lrange $strap_edges 0 end-1] right [lrange $strap_edges 1 end] {
+  set middle [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  if {[lindex $right 0] - [lindex $left 1] >= 2 * $dbu && ($best_gap eq "" || abs($middle - $x_centre) < abs($best_gap - $x_centre))} {
+    set best_gap $middle
+  }
+}
+if {$best_gap eq ""} {
+  error "cts: no M7 strap gap found for the trunk"
+}
+puts "cts: trunk moved from [expr {$x_centre / double($dbu)}] to [expr {$best_gap / double($dbu)}] um"
+set x_centre $best_gap
 lassign [lsort -integer -decreasing [dict keys $rows]] row0 row1 row2 row3
 set y_north [expr {($row0 + $row1) / 2}]
 set y_south [expr {($row2 + $row3) / 2}]
@@ -137,8 +166,13 @@ proc trunk_buffer {name x y input_net} {
 }
 
 # Bank trunk
+# The run from the root under the pin to the centre buffer is about 185 um,
+# which one buffer drove to 122 ps of slew at aged SS in run top-15, so a
+# spine buffer halves it.
+set y_spine [expr {($y_root + $y_centre) / 2}]
 set root [trunk_buffer clkbuf_trunk_root $x_centre $y_root $port_net]
-set centre [trunk_buffer clkbuf_trunk_centre $x_centre $y_centre $root]
+set spine [trunk_buffer clkbuf_trunk_spine $x_centre $y_spine $root]
+set centre [trunk_buffer clkbuf_trunk_centre $x_centre $y_centre $spine]
 set north [trunk_buffer clkbuf_trunk_north $x_centre $y_north $centre]
 set south [trunk_buffer clkbuf_trunk_south $x_centre $y_south $centre]
 foreach row [list $row0 $row1 $row2 $row3] parent [list $north $north $south $south] index {0 1 2 3} {
@@ -158,14 +192,15 @@ foreach iterm $hub_roots {
 global_connect
 estimate_parasitics -placement
 
-# Hub delay
-# The hub's flops are clocked with the banks' flops: at the bank pins' mean
-# arrival plus the bank's own mean insertion, from the bank's tree report
-# (late at aged SS). The builder's tree reaches the hub's groups, one for
-# each clock gate and one for each leaf buffer of the ungated flops, early
-# and unevenly. Each group therefore gets a chain of delay buffers at its
-# entry, after a chain shared below each of the builder's roots, in two
-# passes because each chain loads the net before it.
+# Tree slew
+# In run top-15 the builder left leaves driving 21 flops up to 130 um apart
+# and upper nets reaching 110 um, 100 to 127 ps at aged SS on the routed
+# top. A leaf net whose flops see more than CLOCK_SLEW_TARGET at the slow
+# corner is split by location into groups of at most CLOCK_SPLIT_DIAMETER
+# (width plus height), each behind a buffer at its centre, so every flop of
+# the net gains the same buffer. On an upper net only the loads over the
+# target are grouped, each group behind a buffer midway from the driver.
+# The delay chains below then balance the groups.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -175,8 +210,128 @@ proc clock_driver {net} {
   return ""
 }
 
+proc tree_nets {root_net} {
+  set nets {}
+  set level [list $root_net]
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+          set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+          if {[$output getNet] ne "NULL"} {
+            lappend next_level [$output getNet]
+          }
+        }
+      }
+    }
+    set level $next_level
+  }
+  return $nets
+}
+
+proc load_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# loads split at the median of the longer side until each group fits
+proc load_groups {loads diameter} {
+  set done {}
+  set work [list $loads]
+  while {[llength $work]} {
+    set group [lindex $work 0]
+    set work [lrange $work 1 end]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $diameter || [llength $group] < 2} {
+      lappend done $group
+      continue
+    }
+    set keys [expr {$width >= $height ? $xs : $ys}]
+    set order [lsort -real -indices $keys]
+    set half [expr {[llength $group] / 2}]
+    lappend work [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $group $index}]
+    lappend work [lmap index [lrange $order $half end] {lindex $group $index}]
+  }
+  return $done
+}
+
+proc split_clock_nets {root_nets limit diameter buffer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set count 0
+  foreach root $root_nets {
+    foreach net [tree_nets $root] {
+      set loads {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match ICG* $master] || ([string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL")} {
+            set leaf 0
+          }
+        }
+      }
+      set far [lsearch -all -inline -not -exact [lmap iterm $loads {expr {[load_slew $iterm] > $limit ? $iterm : ""}}] ""]
+      set driver [clock_driver $net]
+      if {![llength $far] || $driver eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x_driver y_driver
+      foreach group [load_groups [expr {$leaf ? $loads : $far}] [expr {$diameter * $dbu}]] {
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set x [mean $xs]
+        set y [mean $ys]
+        if {!$leaf} {
+          set x [expr {($x + $x_driver) / 2}]
+          set y [expr {($y + $y_driver) / 2}]
+        }
+        set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clkbuf_split_$count \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr count
+      }
+    }
+  }
+  estimate_parasitics -placement
+  return $count
+}
+
+set pclk_net [[$block findBTerm pclk] getNet]
+set split_buffers [split_clock_nets [list $hub_net $pclk_net] $::env(CLOCK_SLEW_TARGET) \
+  $::env(CLOCK_SPLIT_DIAMETER) $::env(CLOCK_SPLIT_BUFFER)]
+puts "cts: $split_buffers buffers split the leaves"
+
+# Hub delay
+# The hub's flops are clocked with the banks' flops: at the bank pins' mean
+# arrival plus the bank's own mean insertion, from the bank's tree report
+# (late at aged SS). The builder's tree reaches the hub's groups, one for
+# each clock gate and one for each leaf buffer of the ungated flops, early
+# and unevenly. Each group therefore gets a chain of delay buffers at its
+# entry, after a chain shared below each of the builder's roots, in two
+# passes because each chain loads the net before it.
 # flop clock pins by the entry of their group: a clock gate's clock pin,
-# or for an ungated flop the input of its leaf buffer
+# or for an ungated flop the input of its leaf buffer, above the buffers
+# that split the leaf
 proc hub_groups {hub_net} {
   set groups {}
   foreach pin [hub_clock_pins clk_core] {
@@ -191,7 +346,7 @@ proc hub_groups {hub_net} {
       set inst [$driver getInst]
       set gate [string match ICG* [[$inst getMaster] getName]]
       set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
-      if {$leaf_input eq ""} {
+      if {$leaf_input eq "" && ![string match clkbuf_split_* [$inst getName]]} {
         set leaf_input $input
       }
       if {$gate} {
@@ -237,6 +392,22 @@ proc root_of {entry hub_net} {
   }
 }
 
+# Each chain is spread evenly along the line from the net's driver to the
+# group's entry, so that it also repeats the wire across the hub. With the
+# chains at the entries, one BUFx12 drove 13 of them up to 120 um apart
+# (run top-15).
+proc chain_locations {iterm count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[clock_driver [$iterm getNet]] getAvgXY] found x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set locations {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    lappend locations [list [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}] [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]]
+  }
+  return $locations
+}
+
 set root_shortfalls {}
 dict for {entry value} $means {
   dict lappend root_shortfalls [root_of $entry $hub_net] [expr {$target - $value}]
@@ -245,8 +416,8 @@ set inserted 0
 set shared 0
 dict for {root values} $root_shortfalls {
   set pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
-  for {set index 0} {$index < floor([tcl::mathfunc::min {*}$values] / $step)} {incr index} {
-    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_hub_delay_$inserted
+  foreach location [chain_locations $root [expr {int(floor([tcl::mathfunc::min {*}$values] / $step))}]] {
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_hub_delay_$inserted -location $location
     incr inserted
     incr shared
   }
@@ -255,8 +426,8 @@ estimate_parasitics -placement
 foreach pass {1 2} {
   dict for {entry value} [group_means $groups] {
     set pin [get_pins "[[$entry getInst] getName]/[[$entry getMTerm] getName]"]
-    for {set index 0} {$index < round(($target - $value) / $step)} {incr index} {
-      insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_group_delay_$inserted
+    foreach location [chain_locations $entry [expr {max(0, int(round(($target - $value) / $step)))}]] {
+      insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_group_delay_$inserted -location $location
       incr inserted
     }
   }
@@ -362,6 +533,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/cts_paths.txt
 write_cell_counts $reports/cts_cells.txt
+
+# Clock slew at the slow corner, over every load of the two trees
+set over {}
+foreach root [list $port_net $pclk_net] {
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [load_slew $iterm] > $::env(CLOCK_SLEW_TARGET)} {
+        lappend over [format "%.1f %s/%s" [load_slew $iterm] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+set report [open $reports/cts_clock_slew.txt w]
+puts $report "split buffers $split_buffers; clock pins over $::env(CLOCK_SLEW_TARGET) ps at the slow corner: [llength $over]"
+foreach line [lrange [lsort -decreasing -real -index 0 $over] 0 19] {
+  puts $report "  $line"
+}
+close $report
 write_worst_paths $reports/cts_worst.txt
 
 file mkdir [file dirname $::env(STAGE_OUTPUT)]

@@ -87,12 +87,56 @@ dict for {name net} $marker_nets {
 }
 puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets near them to route again"
 
+# Slew drivers
+# A net over the slew limit on extracted wires keeps its wires when only its
+# driver changes, so the driver of each such data net first takes the next
+# drive strength of its own type and Vt. Clock nets are the tree's.
+sta::with_output_to_variable violators {
+  report_check_types -max_slew -violators -digits 3
+}
+proc stronger_master {name} {
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> family strength fast flavour]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${family}*${fast}${flavour}] {
+    if {[regexp "^[string map {. \\.} $family](\[0-9\]+)$fast$flavour\$" [get_name $cell] -> other] &&
+        $other > $strength && ![get_property $cell dont_use] && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other [get_name $cell]]
+    }
+  }
+  return [lindex $best 1]
+}
+set upsized {}
+foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set bterm [$block findBTerm $pin_name]
+  set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]}]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match */CLK $pin_name]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $upsized [$inst getName]] ||
+        [string match clk* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set stronger [stronger_master [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      dict set upsized [$inst getName] $stronger
+    }
+  }
+}
+puts "eco: [dict size $upsized] slew drivers up one step"
+
 # Repair
 # Nets that the repair touches fall back to the wire load model until the
-# next extraction. Setup repair keeps every buffer, so that it undoes no slew
-# repair, and hold is mended only where the ECO's own changes break it,
-# since the route stage repaired it to its margin.
-repair_design
+# next extraction, which read up to 35 ps of slew short in run top-15, so
+# the repair keeps the route stage's margin. Setup repair keeps every
+# buffer, so that it undoes no slew repair, and hold is mended only where
+# the ECO's own changes break it, since the route stage repaired it to its
+# margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -verbose
 

@@ -21,20 +21,25 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # Mesh
 # M7 is also a signal layer at the top, so its straps are kept to a pair
-# every 10.8 um. M8 and M9 carry power alone.
+# every 10.8 um. M8 and M9 carry power alone. The sign-off's resistance for
+# them is M7's (0.401 ohm a square), so a pair every 21.6 um left 2.93% of
+# drop in run top-15, most of it along the M9 straps from the bumps to the
+# north banks. A pair every 7.2 um, just under the 2 um width limit, gave
+# 1.29% on the same layout.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.7 -pitch 7.2 -offset 1.8
+add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.7 -pitch 7.2 -offset 1.8
 
 # Vias
 # The stock via arrays break the deck's cut spacing on V6 and V8, so those
-# connections get an explicit cut pitch.
+# connections get an explicit cut pitch. V8 is kept to a 0.3 um pitch, which
+# leaves about 36 cuts at each of the mesh's 4,400 crossings.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.3 0.3}
 
 # Banks
 # Each bank's M6 supply pins meet the M7 straps that cross it.
