@@ -670,6 +670,26 @@ wires left markers at their vias that the router could not clear. The
 global router keeps only the trunk nets, which drive no register, on M5 and
 M6, so the leaves use every layer.
 
+At the top the banks hang on a trunk of our own. It runs from a root buffer
+under the pin through a spine buffer to a centre buffer midway between the
+north and south pairs of bank rows, and branches as an H to a buffer beside
+each pair of bank pins, so every bank is the same wire and the same buffers
+from the pin. The trunk stands in the middle of the gap between two M7 supply
+pairs nearest the spine's centre line. The hub hangs on the centre buffer
+through a tap buffer, and below it the tree builder's tree reaches the hub's
+flops and clock gates.
+
+The builder's tree is then mended in two ways. A leaf whose flops see more
+than 45 ps at the slow corner on placement estimates is split by location
+into groups of at most 40 um (width plus height), each behind its own
+buffer, and an upper net's loads over 45 ps get a buffer midway from the
+driver. Then each group of flops, behind its clock gate or its leaf, gets a
+chain of delay buffers that brings its mean arrival to the banks' flops (the
+bank pins' arrival plus the bank's own 299 ps). The chain's buffers stand
+evenly along the line from the driver to the group, so they also repeat that
+wire. In run top-15, with the chains at the groups, one buffer drove 13
+chains up to 120 um apart and clock pins reached 127 ps at aged SS.
+
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -781,8 +801,43 @@ Power and IR drop
 In the bank, M1 and M2 carry the followpin rails and M5 and M6 the straps at
 5.4 um, with M5 straps over the macros onto their M4 pins and the supply pins
 on M6. At the top, rails and M5 and M6 straps run in the spine, the strip and
-the channels, an M8 and M9 mesh covers the die, and vias from M8 through M7
-land on each bank's M6 pins.
+the channels, an M7 to M9 mesh covers the die, and vias from M7 land on each
+bank's M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - pair pitch
+     - share of the layer, each rail
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - 5%
+   * - M8
+     - horizontal
+     - 1.9 um
+     - 7.2 um
+     - 26%
+   * - M9
+     - vertical
+     - 1.9 um
+     - 7.2 um
+     - 26%
+
+M7 also carries signals, so its straps are kept sparse. M8 and M9 carry power
+alone. The sign-off counts them at M7's sheet resistance (0.401 ohm a square),
+so they are not the thick layers that their names suggest, and the mesh is
+made dense instead. A first mesh with a pair every 21.6 um on M8 and M9 read
+2.93% at the top (run top-15), most of it along the M9 straps between the
+bumps and the north banks. The deck allows at most 2 um of width on M8 and
+M9 and asks 1 um of space beside wide metal, so the straps are 1.9 um wide
+and a pair every 7.2 um, which read 1.29% on the same layout. V8 uses a
+0.3 um cut pitch, about 36 cuts at each of 2,200 crossings a rail, so the
+mesh has about 80,000 V8 cuts a rail against 47,000 in the first one.
 
 The static drop of 2.5% on each rail is shared between the levels, because
 their drops add.

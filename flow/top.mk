@@ -102,6 +102,9 @@ TOP_ROUTE_SETUP_MARGIN := 20
 TOP_ROUTE_SLEW_MARGIN := 20
 # Extracted parasitics leave the ECO within a few ps of sign-off.
 TOP_ECO_SETUP_MARGIN := 5
+# Clock drivers go up a step where a load is over this (ps) on extracted
+# wires, a little under the 60 ps limit.
+TOP_ECO_CLOCK_SLEW := 55
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORNER) \
@@ -242,9 +245,9 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 # ECO rounds on the routed top, on extracted parasitics. The first starts
 # from the route stage's database before fill, the second from the first's.
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
-  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN)
+  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
 TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl
-TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_OPENROAD) flow/top/eco.tcl
+TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
 	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS)

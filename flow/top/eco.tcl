@@ -129,14 +129,49 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
 }
 puts "eco: [dict size $upsized] slew drivers up one step"
 
+# Clock slew drivers
+# The tree's buffers and clock gates drive its nets. Where a load of one of
+# them sees more than CLOCK_SLEW_TARGET on the extracted wires, its driver
+# takes the next drive strength, which the setup and hold repair below then
+# see. After the route of top-16, 14 clock pins were over 60 ps at aged SS.
+set clock_upsized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set output [$inst findITerm GCLK]
+  } elseif {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+    set output [$inst findITerm Y]
+  } else {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  set stronger [stronger_master $master]
+  if {$worst > $::env(CLOCK_SLEW_TARGET) && $stronger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    dict set clock_upsized [$inst getName] $stronger
+  }
+}
+puts "eco: [dict size $clock_upsized] clock drivers up one step: $clock_upsized"
+
 # Repair
 # Nets that the repair touches fall back to the wire load model until the
-# next extraction, which read up to 35 ps of slew short in run top-15, so
-# the repair keeps the route stage's margin. Setup repair keeps every
-# buffer, so that it undoes no slew repair, and hold is mended only where
-# the ECO's own changes break it, since the route stage repaired it to its
-# margin.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+# next extraction. A slew margin here would take up most of the design
+# (1,184 cells and 2,292 nets to route again on top-15's layout at 20%), so
+# the repair has none, and the drivers above take the nets that the
+# extraction finds over. Setup repair keeps every buffer, so that it undoes
+# no slew repair, and hold is mended only where the ECO's own changes break
+# it, since the route stage repaired it to its margin.
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -verbose
 
