@@ -173,8 +173,13 @@ set y_spine [expr {($y_root + $y_centre) / 2}]
 set root [trunk_buffer clkbuf_trunk_root $x_centre $y_root $port_net]
 set spine [trunk_buffer clkbuf_trunk_spine $x_centre $y_spine $root]
 set centre [trunk_buffer clkbuf_trunk_centre $x_centre $y_centre $spine]
-set north [trunk_buffer clkbuf_trunk_north $x_centre $y_north $centre]
-set south [trunk_buffer clkbuf_trunk_south $x_centre $y_south $centre]
+# The branches from the centre to the north and south buffers are about
+# 95 um of M7 each, which read 72 ps at the branch buffers at aged SS in
+# run top-16 and 62 ps even behind a BUFx24, so each gets a buffer midway.
+set north_middle [trunk_buffer clkbuf_trunk_north_middle $x_centre [expr {($y_centre + $y_north) / 2}] $centre]
+set south_middle [trunk_buffer clkbuf_trunk_south_middle $x_centre [expr {($y_centre + $y_south) / 2}] $centre]
+set north [trunk_buffer clkbuf_trunk_north $x_centre $y_north $north_middle]
+set south [trunk_buffer clkbuf_trunk_south $x_centre $y_south $south_middle]
 foreach row [list $row0 $row1 $row2 $row3] parent [list $north $north $south $south] index {0 1 2 3} {
   set row_net [trunk_buffer clkbuf_trunk_row$index $x_centre $row $parent]
   foreach iterm [dict get $rows $row] {

@@ -134,12 +134,15 @@ puts "eco: [dict size $upsized] slew drivers up one step"
 # them sees more than CLOCK_SLEW_TARGET on the extracted wires, its driver
 # takes the next drive strength, which the setup and hold repair below then
 # see. After the route of top-16, 14 clock pins were over 60 ps at aged SS.
+# The trunk's buffers are left alone: a resized cell's nets are routed again,
+# and in top-16 the centre buffer's net came back with 88 um on M5 and
+# 143 ps at the south buffer.
 set clock_upsized {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     set output [$inst findITerm GCLK]
-  } elseif {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+  } elseif {[string match BUF* $master] && [string match clkbuf* [$inst getName]] && ![string match clkbuf_trunk_* [$inst getName]]} {
     set output [$inst findITerm Y]
   } else {
     continue
