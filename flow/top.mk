@@ -82,11 +82,12 @@ TOP_CLOCK_SPLIT_BUFFER := BUFx8_ASAP7_75t_L
 # the hub is balanced to these figures instead.
 TOP_BANK_INSERTION_SLOW := 298.9 268.7 326.3
 TOP_BANK_INSERTION_FAST := 142.5 128.3 158.0
-# One delay buffer adds about this many ps, late at aged SS. The chains
-# also repeat the wire to their group, and a BUFx2 drove its last 64 um to
-# 79 ps on placement estimates, so they are BUFx4.
+# One delay buffer adds about this many ps, late at aged SS, with its share
+# of the wire to its group. The chains also repeat that wire, and a BUFx2
+# drove its last 64 um to 79 ps on placement estimates, so they are BUFx4.
+# At 22 ps a buffer the hub's flops ended 19 ps after the banks' flops.
 TOP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-TOP_DELAY_STEP := 22
+TOP_DELAY_STEP := 27
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 12
 

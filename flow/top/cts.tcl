@@ -335,8 +335,8 @@ puts "cts: $split_buffers buffers split the leaves"
 # entry, after a chain shared below each of the builder's roots, in two
 # passes because each chain loads the net before it.
 # flop clock pins by the entry of their group: a clock gate's clock pin,
-# or for an ungated flop the input of its leaf buffer, above the buffers
-# that split the leaf
+# or for an ungated flop the input of its leaf buffer, or of the buffer that
+# split its leaf
 proc hub_groups {hub_net} {
   set groups {}
   foreach pin [hub_clock_pins clk_core] {
@@ -351,7 +351,7 @@ proc hub_groups {hub_net} {
       set inst [$driver getInst]
       set gate [string match ICG* [[$inst getMaster] getName]]
       set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
-      if {$leaf_input eq "" && ![string match clkbuf_split_* [$inst getName]]} {
+      if {$leaf_input eq ""} {
         set leaf_input $input
       }
       if {$gate} {
@@ -385,7 +385,8 @@ set means [group_means $groups]
 set shortfalls [lmap value [dict values $means] {expr {$target - $value}}]
 
 # Each of the builder's roots on the hub tap first gets the delay that all
-# groups below it share, so the chains that follow are short.
+# groups below it share, less one buffer, so the chains that follow are
+# short and every group keeps one buffer of its own to repeat its wire.
 proc root_of {entry hub_net} {
   set inst [$entry getInst]
   while {1} {
@@ -421,7 +422,7 @@ set inserted 0
 set shared 0
 dict for {root values} $root_shortfalls {
   set pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
-  foreach location [chain_locations $root [expr {int(floor([tcl::mathfunc::min {*}$values] / $step))}]] {
+  foreach location [chain_locations $root [expr {max(0, int(floor([tcl::mathfunc::min {*}$values] / $step)) - 1)}]] {
     insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_hub_delay_$inserted -location $location
     incr inserted
     incr shared
