@@ -37,16 +37,30 @@ check-trunk-top:
 	@$(call own_check,$(OWN_CHECKS)/trunk_top.log,CHECK_DB=$(TRUNK_TOP_DB) TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank \
 	  $(CHECK_OPENROAD) scripts/check_trunk_layers.tcl,$(TRUNK_LINES))
 
-# The bank's root net gets a copy of its route on M3, from the clock pin to
-# the root buffer.
+# The net below the bank's root buffer gets a copy of its route on M3, from
+# the buffer to its farthest load. The clock pin's own net is too short for
+# this since the port buffer sits beside the pin (1.1 um).
 define trunk_to_m3
 read_db $$::env(SOURCE_DB)
 set block [ord::get_db_block]
-set net [[$$block findBTerm clk_core] getNet]
-lassign [[lindex [$$net getBTerms] 0] getFirstPinLocation] found x0 y0
-foreach iterm [$$net getITerms] {
+foreach iterm [[[$$block findBTerm clk_core] getNet] getITerms] {
   if {[$$iterm isInputSignal]} {
-    lassign [$$iterm getAvgXY] found x1 y1
+    set root [$$iterm getInst]
+  }
+}
+foreach iterm [$$root getITerms] {
+  if {[$$iterm isOutputSignal]} {
+    set net [$$iterm getNet]
+    lassign [$$iterm getAvgXY] found x0 y0
+  }
+}
+set farthest -1
+foreach iterm [$$net getITerms] {
+  lassign [$$iterm getAvgXY] found x y
+  if {[$$iterm isInputSignal] && abs($$x - $$x0) + abs($$y - $$y0) > $$farthest} {
+    set farthest [expr {abs($$x - $$x0) + abs($$y - $$y0)}]
+    set x1 $$x
+    set y1 $$y
   }
 }
 set encoder [odb::dbWireEncoder]
@@ -68,7 +82,7 @@ check-trunk-bank-bad: $(OWN_CHECKS)/bad/trunk_to_m3.tcl
 	  $(CHECK_OPENROAD) $<)
 	@tail -n 1 $(OWN_CHECKS)/bad/trunk_to_m3.log
 	@$(call own_bad,$(OWN_CHECKS)/bad/trunk_bank.log,CHECK_DB=$(OWN_CHECKS)/bad/smu_bank_m3.odb TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core \
-	  $(CHECK_OPENROAD) scripts/check_trunk_layers.tcl,^FAIL clk_core: M3 at)
+	  $(CHECK_OPENROAD) scripts/check_trunk_layers.tcl,^FAIL [^ ]+: M3 at)
 
 # Clock-tree slew
 # One session for each mode and corner, on the layout and the parasitics
