@@ -106,6 +106,9 @@ TOP_ECO_SETUP_MARGIN := 5
 # Clock drivers go up a step where a load is over this (ps) on extracted
 # wires, a little under the 60 ps limit.
 TOP_ECO_CLOCK_SLEW := 55
+# The slew stage sizes a driver until its extracted loads are under this
+# (ps), which leaves room for the wires that the router changes.
+TOP_ECO_SLEW_TARGET := 108
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORNER) \
@@ -141,6 +144,7 @@ TOP_PLACE := $(TOP)/place/kaolin_smu.odb
 TOP_CTS := $(TOP)/cts/kaolin_smu.odb
 TOP_ROUTED := $(TOP)/routed/kaolin_smu.odb
 TOP_ECO := $(TOP)/eco/kaolin_smu.odb
+TOP_ECO2 := $(TOP)/eco2/kaolin_smu.odb
 TOP_FINAL := $(TOP)/final/kaolin_smu.odb
 TOP_GDS := $(TOP)/final/kaolin_smu.gds
 TOP_ROUTE_ESTIMATE := $(TOP)/route_estimate/kaolin_smu.odb
@@ -259,10 +263,20 @@ $(TOP_ECO): $(TOP)/eco.stamp
 $(TOP)/eco2.stamp: $(TOP_ECO) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
 	  $(TOP_ECO) $(TOP)/eco/kaolin_smu.spef $(TOP)/reports/eco1_drc.rpt $(TOP_ECO_SETTINGS)
-$(TOP_FINAL): $(TOP)/eco2.stamp
+$(TOP_ECO2): $(TOP)/eco2.stamp
 	@$(call run,$(TOP_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(TOP)/eco/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco1_drc.rpt \
 	  STAGE_INPUT=$(TOP_ECO) STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
 	@cat $(TOP)/reports/eco2.txt
+
+# A last stage sizes the drivers that the rounds leave over the slew limit
+# and routes the leftover markers again.
+$(TOP)/eco_slew.stamp: $(TOP_ECO2) FORCE
+	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl \
+	  $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) $(TOP_ECO2) $(TOP)/eco2/kaolin_smu.spef $(TOP)/reports/eco2_drc.rpt $(TOP_ECO_SETTINGS) slew=$(TOP_ECO_SLEW_TARGET)
+$(TOP_FINAL): $(TOP)/eco_slew.stamp
+	@$(call run,$(TOP_LOGS)/eco_slew.log,SPEF_FILE=$(TOP)/eco2/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco2_drc.rpt SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
+	  STAGE_INPUT=$(TOP_ECO2) STAGE_OUTPUT=$@ $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/eco_slew.tcl)
+	@cat $(TOP)/reports/eco_slew.txt
 
 # GDS
 # The banks come in as the bank's own GDS, and the register file inside

@@ -1,0 +1,183 @@
+# kaolin_smu ECO: slew drivers sized to their extracted loads, and the router's leftover markers routed again with the wires around them
+source flow/top/views.tcl
+source flow/top/corners.tcl
+source flow/top/tree_figures.tcl
+source flow/common/reports.tcl
+read_top_repair_corners
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $rc_script
+set_wire_rc -clock -layer $::env(TRUNK_LAYER)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(BUILD_DIR)/reports
+set report_prefix eco_slew
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(CLOCK_LAYERS) $::env(CLOCK_ADJUSTMENT)
+
+read_spef -corner slow $::env(SPEF_FILE)
+read_spef -corner fast $::env(SPEF_FILE)
+sta::with_output_to_variable violators {
+  report_check_types -max_slew -violators -digits 1
+}
+set report [open $reports/${report_prefix}_before.txt w]
+puts $report $violators
+close $report
+
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set moved {}
+global_route -start_incremental
+
+# Slew drivers
+# The ECO rounds raise a driver one step a round, and their repair_design
+# places new repeaters on estimated wires. After the second round of top-17 a
+# BUFx2 that repair_design had put in the channel drove 88 um of M3 down the
+# west strip to the south margin (233 ps). Each driver here takes the
+# weakest stronger cell of its type and Vt whose extracted loads stay under
+# SLEW_TARGET, or else the strongest. The strip has no rows, so a repeater
+# put midway was legalized back into the channel (162 ps left, and 16 ps of
+# setup lost).
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+# Cells of the same type and Vt, weakest first, stronger or weaker than NAME
+proc drive_steps {name direction} {
+  if {![regexp {^(.*x)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $name -> family strength flavour]} {
+    return {}
+  }
+  set steps {}
+  foreach cell [get_lib_cells -quiet */${family}*${flavour}] {
+    if {[regexp "^[string map {. \\.} $family](\[0-9\]+)f?$flavour\$" [get_name $cell] -> other] &&
+        ($direction eq "up" ? $other > $strength : $other < $strength) && ![get_property $cell dont_use]} {
+      lappend steps [list $other [get_name $cell]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -unique $steps]] {lindex $entry 1}]
+}
+
+# A bank's output can't be resized, so a bank output over the limit has
+# its buffer loads one step weaker where that lowers the slew.
+proc lighten_loads {net} {
+  set db [ord::get_db]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$load getMaster] isBlock] || [string match clk* [$load getName]]} {
+      continue
+    }
+    set before [worst_load_slew $net]
+    set original [[$load getMaster] getName]
+    set weaker [lindex [drive_steps $original down] end]
+    if {$weaker eq ""} {
+      continue
+    }
+    $load swapMaster [$db findMaster $weaker]
+    if {[worst_load_slew $net] < $before} {
+      puts [format "eco: %s %s to %s, %.1f to %.1f ps" [$load getName] $original $weaker $before [worst_load_slew $net]]
+    } else {
+      $load swapMaster [$db findMaster $original]
+    }
+  }
+}
+
+set sized {}
+foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set bterm [$block findBTerm $pin_name]
+  set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]}]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $sized [$inst getName]] || [string match clkbuf_trunk_* [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lighten_loads $net
+      continue
+    }
+    set before [worst_load_slew $net]
+    set original [[$inst getMaster] getName]
+    foreach stronger [drive_steps $original up] {
+      $inst swapMaster [$db findMaster $stronger]
+      if {[worst_load_slew $net] < $::env(SLEW_TARGET)} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $original} {
+      dict set sized [$inst getName] [[$inst getMaster] getName]
+      puts [format "eco: %s %s to %s, %.1f to %.1f ps" [$inst getName] $original [[$inst getMaster] getName] $before [worst_load_slew $net]]
+    }
+  }
+}
+puts "eco: [dict size $sized] slew drivers sized"
+
+# Router markers
+# The markers of top-17 were shorts of one bank output into u_bank2's
+# obstruction. Its pin's M4 exit was taken by a neighbour's M4 jog, so the
+# router left the pin upward through the bank's edge. The ECO rounds took up
+# only nets with a pin near a marker, and that neighbour has none. Here every
+# net with a wire within 1 um of a marker is routed again.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {1 * $dbu}]
+set marker_boxes {}
+if {[file exists $::env(DRC_FILE)]} {
+  set file [open $::env(DRC_FILE)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend marker_boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+  }
+  close $file
+}
+set marker_nets {}
+if {[llength $marker_boxes] > 0} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin $wire
+    while {![dict exists $marker_nets [$net getName]] && [$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        foreach marker $marker_boxes {
+          lassign $marker x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            dict set marker_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name net} $marker_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets with wires near them to route again"
+
+# Placement, wires, route, fill and final views
+proc write_clock_figures {file} {
+  write_tree_figures $file
+}
+source flow/bank/eco_route.tcl
+write_worst_paths $reports/${report_prefix}_worst.txt
