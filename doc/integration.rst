@@ -182,7 +182,7 @@ package and the chip's supply above them is the chip's. If the chip's bump
 sites over the unit are sparser than the model, the top's share must be
 computed again with the chip's bump map.
 
-The current layout does not meet the top's share yet. Its sign-off run (run
-top-15) read 2.93% on VDD and 2.69% on VSS at the top alone, with the bumps
-modelled as source points under each pad on the M9 straps
+The current layout meets both shares. Its sign-off run (run top-17) read
+1.29% on VDD and 1.17% on VSS at the top alone, and the bank 0.36%, with the
+bumps modelled as source points under each pad on the M9 straps
 (``signoff/kaolin_smu.sources.toml``, written by ``make top-bump-sources``).

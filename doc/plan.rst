@@ -835,9 +835,10 @@ made dense instead. A first mesh with a pair every 21.6 um on M8 and M9 read
 2.93% at the top (run top-15), most of it along the M9 straps between the
 bumps and the north banks. The deck allows at most 2 um of width on M8 and
 M9 and asks 1 um of space beside wide metal, so the straps are 1.9 um wide
-and a pair every 7.2 um, which read 1.29% on the same layout. V8 uses a
-0.3 um cut pitch, about 36 cuts at each of 2,200 crossings a rail, so the
-mesh has about 80,000 V8 cuts a rail against 47,000 in the first one.
+and a pair every 7.2 um, which read 1.29% on the same layout and again on
+the layout of run top-17. V8 uses a 0.3 um cut pitch, about 36 cuts at each
+of 2,200 crossings a rail, so the mesh has about 80,000 V8 cuts a rail
+against 47,000 in the first one.
 
 The static drop of 2.5% on each rail is shared between the levels, because
 their drops add.

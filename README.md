@@ -8,9 +8,9 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-15.png)
+![routed top](runs/top-17.png)
 
-The routed top (run top-15): the eight banks in two columns, the west column
+The routed top (run top-17): the eight banks in two columns, the west column
 mirrored so that every bank's pin edge faces the 40 um spine, which holds the
 top logic, and the pipeline pins on the west edge. The routed bank, with its
 eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
@@ -18,14 +18,18 @@ eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
 ## Status
 
 The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
-(run bank-8, commit acef2bc). The top, `kaolin_smu`, is not signed off. It
-is routed against the signed-off bank, with two ECO rounds, and streamed to
-GDS (run top-15, layout from commit 912af59). Its recorded sign-off run in
-both modes, at commit ef95889, passes 25 checks, DRC, LVS and timing at every corner among them (setup
-+6.0 ps at aged SS, hold +5.3 ps), and fails on clock and data slew, the IR
-drop and one routing marker, each listed under Open and in `signoff/pending`.
-Flat timing across the hierarchy passes on the final layouts of both levels.
-RTL freeze is declared below. The figures come from the runs in `runs/` (table
+(run bank-8, commit acef2bc, and again from a clean build folder in run
+bank-9 at commit 43c32c6, with the same figures). The top, `kaolin_smu`, is
+not signed off. It is routed against the signed-off bank, with two ECO rounds
+and a slew stage, and streamed to GDS (run top-17, layout from commit
+b15bb02). Its recorded sign-off run in both modes, on that layout and
+commit, gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, clocks, IR and
+timing at every corner among them (setup +7.2 ps at aged SS, hold +11.9 ps at
+FF), and two data pins over the 120 ps slew limit stay open in
+`signoff/pending`. Flat timing across the hierarchy, the clock-pin slew at
+every corner and mode, the summed IR drop and scan shift pass on the final
+layouts of both levels. The trunk-layer check fails at both levels. RTL
+freeze is declared below. The figures come from the runs in `runs/` (table
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
 function checks, at the commits named. The specification is in
 `doc/interface.rst` (ports, registers, outcomes) and `doc/plan.rst`
@@ -43,26 +47,26 @@ function checks, at the commits named. The specification is in
 | bank power at aged SS, sustained workload | | 12.9 mW (10.3 mW in the macros) | bank-8, acef2bc |
 | bank trunk on M5 and M6 | every segment | 16 steps of 0.12 to 0.22 um on M4 (open) | `check-trunk-bank` on bank-8 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 66.1 ps, 543.5 ps (FF: 47.1 ps, 318.8 ps) | `check-flat-timing` on top-15 and bank-8 |
-| flat timing across the hierarchy | setup at aged SS, hold at FF | +0.5 ps, +12.5 ps (hold at aged SS +2.6 ps) | `check-flat-timing` on top-15 and bank-8 |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 71.8 ps, 574.1 ps (FF: 35.4 ps, 322.2 ps) | `check-flat-timing` on top-17 and bank-9 |
+| flat timing across the hierarchy | setup at aged SS, hold at FF | +1.8 ps, +11.9 ps (hold at aged SS +7.4 ps) | `check-flat-timing` on top-17 and bank-9 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | FAIL: 25 checks pass (DRC, LVS, slack, corners, crossings, gatesim, equiv, power, levels); slew, IR, 1 routing marker open | top-15, 912af59 |
-| top detailed route | 0 markers | 1 M2 spacing marker at u_bank2's pin edge (open) | top-15, 912af59 |
-| top setup at aged SS, hold at FF | 0 ps | +6.0 ps, +5.3 ps (extracted, 5% OCV) | top-15, 912af59 |
-| top power at aged SS, sustained workload | | 114.1 mW, the eight banks included | top-15, 912af59 |
-| top clock-pin slew | 60 ps | 126.9 ps at aged SS, 145 pins over (open) | `check-clock-slew-top` on top-15 |
-| top data slew | 120 ps | 152.9 ps at aged SS, 21 pins over (open) | top-15, 912af59 |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 2.93%, VSS 2.69% (open) | top-15, 912af59 |
-| IR drop of both levels summed | 2.5% per rail | VDD 3.18%, VSS 3.05% (open) | `check-ir-sum` on top-15 and bank-8 |
-| top trunk on M6 and M7 | every segment | 74 wires and vias off them on 10 of 327 trunk nets (open) | `check-trunk-top` on top-15 |
+| top sign-off | SIGNOFF PASS | OPEN: 28 checks pass (DRC, LVS, routing, clocks, IR, slack, corners, crossings, gatesim, equiv, power, levels); 2 data pins over 120 ps open | top-17, b15bb02 |
+| top detailed route | 0 markers | 0 | top-17, b15bb02 |
+| top setup at aged SS, hold at FF | 0 ps | +7.2 ps, +11.9 ps (extracted, 5% OCV) | top-17, b15bb02 |
+| top power at aged SS, sustained workload | | 115.0 mW, the eight banks included | top-17, b15bb02 |
+| top clock-pin slew, every corner and mode | 60 ps | 54.1 ps at aged SS, 46.2 ps at TT, 45.2 ps at FF | `check-clock-slew-top` on top-17 |
+| top data slew | 120 ps | 159.9 ps and 124.4 ps at aged SS, 2 pins over (open) | top-17, b15bb02 |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-17, b15bb02 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-17 and bank-9 |
+| top trunk on M6 and M7 | every segment | 253 wires and vias off them on 53 of 499 trunk nets (open) | `check-trunk-top` on top-17 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
 | bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
-| SLVT share | at most 32% | bank 0.26%, top 0.74%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-15 |
-| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 pairs pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-15 |
+| SLVT share | at most 32% | bank 0.26%, top 0.54%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-17 |
+| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-17 |
 | mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, acef2bc |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 | sign-off mutants, 4ff07fb and later |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
@@ -87,26 +91,16 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Top clock slew: 145 clock pins over 60 ps at aged SS (worst 126.9 ps).
-  The root trunk buffer drives the spine alone down to the centre buffer, and
-  the builder's upper levels of the hub's register tree and one leaf drive
-  too wide a spread (sign-off clocks, own clock-slew check; `signoff/pending`).
-- Top data slew: 21 pins over 120 ps at aged SS after two ECO rounds; the top
-  has no driver-upsizing stage like the bank's yet.
-- Top IR drop: VDD 2.93% and VSS 2.69% against 2.5% with the bumps as
-  source points, so the summed drop of both levels (3.18% and 3.05%) is over
-  as well. The worst top cells lie in the north margin, outside the bump
-  grid, and each pad covers only one M9 strap of its rail.
-- One M2 spacing marker at `u_bank2`'s pin edge, which the ECO router leaves.
-- Trunk layers: the top's trunk leaves M6 and M7 on 10 nets (74 wires and
-  vias), and the bank's in 16 short steps on M4 (run bank-8). The detailed
-  router has no layer bound for one net.
-- The top's first full sign-off run also failed on three configuration
-  faults, mended before the recorded run: no crossing entries, two flow-only
-  scan_en exceptions (left out of sign-off since commit ef95889), and no
-  recorded figures. The layout of top-15 was built before that SDC change,
-  which leaves the constraints that the flow reads as they were, but its
-  stamps make `make` rebuild the top's stages.
+- Top data slew: two inputs of `pipe3` run from the west strip up to the
+  channel above `u_bank6`, where the second ECO round put two repeaters, and
+  from there 88 um down the strip on M3 to the south margin. A BUFx24 driver
+  leaves 159.9 ps and 124.4 ps at aged SS, and the strip has no rows for a
+  repeater (run top-17, `signoff/pending`). Routing those inputs through the
+  channel and the spine instead has not been tried.
+- Trunk layers: the top's trunk leaves M6 and M7 in 253 wires and vias on 53
+  of its 499 trunk nets, mostly short steps of the spine row trunks between
+  group buffers a few um apart, and the bank's in 16 short steps on M4 (run
+  bank-8). The detailed router has no layer bound for one net.
 - Survivors of other mutant draws at the top: config `return_valid` at
   --seed 2, and at --seed 3 a bank response slot and a bank stage-E valid
   held through reset and a pipeline's bank counter incremented during reset.
@@ -141,7 +135,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/*.mem` from the reference model |
 | `make bank-place`, `make top-place` | each level through placement |
 | `make bank-eco`, `make bank-views` | the bank through routing, the ECO stages and GDS, and its views for the top |
-| `make top-gds TOP_BANK_VIEWS=routed` | the top through routing and its two ECO rounds to GDS, against the routed bank's views |
+| `make top-gds TOP_BANK_VIEWS=routed` | the top through routing, its two ECO rounds and the slew stage to GDS, against the routed bank's views |
 | `make top-bump-sources` | regenerates `signoff/kaolin_smu.sources.toml`, the bump source points of the top's IR check |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off at each, then the project's own checks (hours) |
 | `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode at aged SS |
