@@ -58,6 +58,10 @@ max = 12
 figure = "bench_spread_req_per_cycle"
 min = 3.99
 
+[[goal]]
+figure = "die_area_um2"
+max = 113898.2
+
 [power]
 corner = "SS"
 

@@ -22,6 +22,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
+[[goal]]
+figure = "die_area_um2"
+max = 10637.7
+
 [power]
 corner = "SS"
 macro_mw.fakeregfile_128x64 = 1.0
