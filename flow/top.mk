@@ -42,7 +42,8 @@ TOP_CHANNEL_HEIGHT := 9.99
 TOP_EDGE_MARGIN := 4.05
 TOP_EAST_MARGIN := 1.026
 TOP_BANK_HALO := 1.08
-TOP_ROW_MIN_WIDTH := 14
+# The strip's rows are 8.96 um long between the die edge and the halo.
+TOP_ROW_MIN_WIDTH := 8
 TOP_TAP_DISTANCE := 25
 TOP_MAX_ROUTING_LAYER := M7
 
@@ -53,6 +54,10 @@ TOP_SCAN_CHAIN_LIMIT := 450
 # Placement
 TOP_SDC := constraints/kaolin_smu.sdc
 TOP_PLACE_DENSITY := 0.55
+# A pipeline pin whose nearest cell is farther than this (um) gets a buffer
+# beside it.
+TOP_PIN_BUFFER := BUFx4f_ASAP7_75t_L
+TOP_PIN_BUFFER_DISTANCE := 5
 
 # Clock tree
 TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
@@ -116,7 +121,8 @@ TOP_ENV = DESIGN=kaolin_smu BUILD_DIR=$(TOP) BANK_VIEWS=$(TOP_VIEWS) $(FLOW_CORN
   STRIP_WIDTH=$(TOP_STRIP_WIDTH) SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL_HEIGHT=$(TOP_CHANNEL_HEIGHT) \
   EDGE_MARGIN=$(TOP_EDGE_MARGIN) EAST_MARGIN=$(TOP_EAST_MARGIN) BANK_HALO=$(TOP_BANK_HALO) ROW_MIN_WIDTH=$(TOP_ROW_MIN_WIDTH) \
   TAP_DISTANCE=$(TOP_TAP_DISTANCE) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-  SCAN_CHAINS=$(TOP_SCAN_CHAINS) SDC_FILE=$(TOP_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  SCAN_CHAINS=$(TOP_SCAN_CHAINS) SDC_FILE=$(TOP_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  PIN_BUFFER=$(TOP_PIN_BUFFER) PIN_BUFFER_DISTANCE=$(TOP_PIN_BUFFER_DISTANCE)
 
 TOP_CTS_ENV = CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
@@ -221,7 +227,7 @@ $(TOP_STITCH): $(TOP)/stitch.stamp
 
 $(TOP)/place.stamp: $(TOP_STITCH) FORCE
 	@$(STAMP) $@ flow/top/place.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_STITCH) $(TOP_VIEWS)/smu_bank_SS.lib \
-	  layer=$(TOP_MAX_ROUTING_LAYER)
+	  layer=$(TOP_MAX_ROUTING_LAYER) pin_buffer=$(TOP_PIN_BUFFER)/$(TOP_PIN_BUFFER_DISTANCE)
 $(TOP_PLACE): $(TOP)/place.stamp
 	@$(call run,$(TOP_LOGS)/place.log,$(TOP_ENV) STAGE_INPUT=$(TOP_STITCH) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/place.tcl)
 	@cat $(TOP)/reports/place.txt $(TOP)/reports/place_cells.txt
@@ -251,7 +257,7 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 # from the route stage's database before fill, the second from the first's.
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
   fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
-TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl
+TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
 TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
@@ -271,7 +277,7 @@ $(TOP_ECO2): $(TOP)/eco2.stamp
 # A last stage sizes the drivers that the rounds leave over the slew limit
 # and routes the leftover markers again.
 $(TOP)/eco_slew.stamp: $(TOP_ECO2) FORCE
-	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl \
+	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
 	  $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) $(TOP_ECO2) $(TOP)/eco2/kaolin_smu.spef $(TOP)/reports/eco2_drc.rpt $(TOP_ECO_SETTINGS) slew=$(TOP_ECO_SLEW_TARGET)
 $(TOP_FINAL): $(TOP)/eco_slew.stamp
 	@$(call run,$(TOP_LOGS)/eco_slew.log,SPEF_FILE=$(TOP)/eco2/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco2_drc.rpt SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \

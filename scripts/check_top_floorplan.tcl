@@ -20,6 +20,7 @@ set utilization_tolerance 1.0
 set top_layer M7
 set top_supply_layer M9
 set pins_a_pipeline 132
+set longest_pin_wire 10.0
 set north_count 85
 
 proc um {value} {
@@ -239,6 +240,42 @@ if {$order_faults > 10} {
   lappend failures "pins: [expr {$order_faults - 10}] more west pins out of order"
 }
 
+# Pin wires
+# A pipeline pin's net reaches its cells within the strip and a few rows of
+# it, since the strip's rows hold the port buffers. Without rows there, a
+# pin's first cell stood in the nearest channel, up to 52 um away (run top-17).
+set longest 0.0
+set longest_pin ""
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^pipe[0-3]_} $name]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$bterm getNet]
+  set cells [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {![llength $cells]} {
+    lappend failures "pin wires: $name reaches no cell"
+    continue
+  }
+  foreach iterm $cells {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set length [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$length > $longest} {
+      set longest $length
+      set longest_pin "$name to [[$iterm getInst] getName]"
+    }
+  }
+}
+if {$longest > $longest_pin_wire} {
+  lappend failures [format "pin wires: %.1f um from %s, over %.0f" $longest $longest_pin $longest_pin_wire]
+}
+
 # Routing layers
 # Signals stay on M1 to M7, and only the supply uses M8 and M9.
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
@@ -293,5 +330,5 @@ foreach failure [lsort -unique $failures] {
 if {[llength $failures]} {
   error "check_top_floorplan: [llength [lsort -unique $failures]] targets missed on $::env(CHECK_DB)"
 }
-puts [format "check_top_floorplan passed: channels %s um, strip %.3f um, spine %.3f um, %d west pins, %d north, %d south, bank at %.1f%%" \
-  [join [lmap channel [lsort -unique -real $channels] {format %.3f $channel}] /] $strip $spine [llength $west] $north $south $start]
+puts [format "check_top_floorplan passed: channels %s um, strip %.3f um, spine %.3f um, %d west pins, %d north, %d south, longest pin wire %.1f um (%s), bank at %.1f%%" \
+  [join [lmap channel [lsort -unique -real $channels] {format %.3f $channel}] /] $strip $spine [llength $west] $north $south $longest $longest_pin $start]

@@ -162,7 +162,9 @@ if {[llength $unplaced]} {
 # Repeater-only areas
 # The channels, the strip and the edge margins beside the banks get soft
 # blockages: global placement keeps the logic in the spine, and repair can
-# still legalize its repeaters there.
+# still legalize its repeaters there. The strip beside the banks gets none,
+# since global placement then counted it against the spine's region (209%
+# utilization, GPL-0301). The spine region keeps the logic out of it.
 set spine_x0 [expr {$strip + $bank_width}]
 set spine_x1 [expr {$spine_x0 + $spine}]
 set bands [list [list 0 $margin] [list [expr {$die_height - $margin}] $die_height]]
@@ -178,8 +180,10 @@ foreach band $bands {
 
 # Rows and taps
 # Rows within the halo of a bank are cut, and so are row pieces narrower
-# than the minimum width, which would get no tap. That leaves the strip
-# beside the banks to routing alone.
+# than the minimum width. The strip keeps its rows, about 9 um long with an
+# endcap tap at each end, so that each pipeline pin gets its port buffer and
+# repeaters beside it. Without them a pin's wire ran up to 88 um of M3 down
+# the strip to the nearest channel (run top-17).
 set halo $::env(BANK_HALO)
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -13,6 +13,36 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 # west edge to the hub is driven and repaired like any other net.
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves an input alone when synthesis already gave it a
+# buffer, and global placement had put that buffer in the spine, so each
+# pipeline pin still drove up to 80 um of wire (run top-17). Every pipeline
+# pin without a cell beside it gets one more buffer there, which the strip's
+# rows take.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pipe[0-3]_} [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend nearest [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  if {[llength $nearest] && [tcl::mathfunc::min {*}$nearest] < $::env(PIN_BUFFER_DISTANCE) * $dbu} {
+    continue
+  }
+  incr pin_buffers
+  insert_buffer -buffer_cell $::env(PIN_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name pin_buffer_$pin_buffers -net_name pin_net_$pin_buffers \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+}
+puts "place: $pin_buffers pin buffers"
+
 # Slew, capacitance and fanout
 # The long nets to the banks and across the channels get their repeaters here.
 estimate_parasitics -placement
