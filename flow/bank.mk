@@ -143,7 +143,7 @@ $(BANK_GLOBAL_PLACE): $(BANK)/global_place.stamp
 	@cat $(BANK)/reports/global_place.txt
 
 $(BANK)/stitch.stamp: $(BANK_GLOBAL_PLACE) FORCE
-	@$(STAMP) $@ flow/common/stitch.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_GLOBAL_PLACE) \
+	@$(STAMP) $@ flow/common/stitch.tcl flow/common/chain_order.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_GLOBAL_PLACE) \
 	  chains=$(BANK_SCAN_CHAINS) limit=$(BANK_SCAN_CHAIN_LIMIT)
 $(BANK_STITCH): $(BANK)/stitch.stamp
 	@$(call run,$(BANK_LOGS)/stitch.log,$(BANK_ENV) CHAIN_FILE=$(BANK_CHAINS) STAGE_INPUT=$(BANK_GLOBAL_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/common/stitch.tcl)
@@ -157,16 +157,18 @@ $(BANK_PLACE): $(BANK)/place.stamp
 	@cat $(BANK)/reports/place.txt $(BANK)/reports/place_cells.txt
 
 $(BANK)/cts.stamp: $(BANK_PLACE) FORCE
-	@$(STAMP) $@ flow/bank/cts.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_PLACE) \
+	@$(STAMP) $@ flow/bank/cts.tcl flow/common/hold_slow.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_PLACE) \
 	  root=$(BANK_CTS_ROOT_BUFFER) buffers="$(BANK_CTS_BUFFERS)" cluster=$(BANK_CTS_CLUSTER_SIZE)/$(BANK_CTS_CLUSTER_DIAMETER) \
 	  offset=$(BANK_MACRO_OFFSET) macro_buffer=$(BANK_MACRO_CLOCK_BUFFER) tap_buffer=$(BANK_MACRO_TAP_BUFFER) radius=$(BANK_MACRO_TAP_RADIUS) \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
+# Hold at SS is repaired last, in a session with that corner alone.
 $(BANK_CTS): $(BANK)/cts.stamp
-	@$(call run,$(BANK_LOGS)/cts.log,$(BANK_ENV) $(BANK_CTS_ENV) STAGE_INPUT=$(BANK_PLACE) STAGE_OUTPUT=$@ $(OPENROAD) flow/bank/cts.tcl)
-	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt
+	@$(call run,$(BANK_LOGS)/cts.log,$(BANK_ENV) $(BANK_CTS_ENV) STAGE_INPUT=$(BANK_PLACE) STAGE_OUTPUT=$(BANK)/cts/smu_bank_tree.odb $(OPENROAD) flow/bank/cts.tcl)
+	@$(call run,$(BANK_LOGS)/hold_slow.log,$(BANK_ENV) HOLD_MARGIN=$(BANK_HOLD_MARGIN) STAGE_INPUT=$(BANK)/cts/smu_bank_tree.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/common/hold_slow.tcl)
+	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt $(BANK)/reports/hold_slow.txt
 
 $(BANK)/route.stamp: $(BANK_CTS) FORCE
-	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
+	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
 	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
 $(BANK_ROUTED): $(BANK)/route.stamp
@@ -182,21 +184,21 @@ BANK_ECO_SETTINGS = clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMEN
   fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
 BANK_ECO_RUN = $(BANK_ENV) $(BANK_ROUTE_ENV) PORT_BUFFER=$(BANK_PORT_BUFFER) $(ROUTE_OPENROAD) flow/bank/eco.tcl
 $(BANK)/eco.stamp: $(BANK_ROUTED) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_ECO): $(BANK)/eco.stamp
 	@$(call run,$(BANK_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(BANK)/routed/smu_bank.spef \
 	  STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
 	@cat $(BANK)/reports/eco1.txt
 $(BANK)/eco2.stamp: $(BANK_ECO) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK_ECO) $(BANK)/eco/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_ECO2): $(BANK)/eco2.stamp
 	@$(call run,$(BANK_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(BANK)/eco/smu_bank.spef \
 	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
 	@cat $(BANK)/reports/eco2.txt
 $(BANK)/eco_slew.stamp: $(BANK_ECO2) FORCE
-	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_FINAL): $(BANK)/eco_slew.stamp
 	@$(call run,$(BANK_LOGS)/eco_slew.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/eco2/smu_bank.spef \

@@ -2,6 +2,7 @@
 source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
+source flow/common/hold.tcl
 read_repair_corners
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
@@ -225,7 +226,7 @@ puts "cts: [llength $trunk] trunk nets"
 write_clock_figures $reports/cts_tree.txt
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
 report_tns -digits 1 >> $reports/cts_before_repair.txt
-report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
+report_hold $reports/cts_before_repair.txt
 
 # Timing repair
 # The hold buffers added below can push the scan enable tree past the
@@ -235,7 +236,7 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_fresh $::env(HOLD_MARGIN)
 repair_design
 
 # Legal placement
@@ -254,7 +255,7 @@ puts $report [string trim $area]
 close $report
 report_worst_slack -max -digits 1 >> $reports/cts.txt
 report_tns -digits 1 >> $reports/cts.txt
-report_worst_slack -min -digits 1 >> $reports/cts.txt
+report_hold $reports/cts.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/cts.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/cts_paths.txt

@@ -2,6 +2,7 @@
 source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
+source flow/common/hold.tcl
 read_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -20,7 +21,7 @@ read_spef -corner slow $::env(SPEF_FILE)
 read_spef -corner fast $::env(SPEF_FILE)
 report_worst_slack -max -digits 1 > $reports/eco${round}_before.txt
 report_tns -digits 1 >> $reports/eco${round}_before.txt
-report_worst_slack -min -digits 1 >> $reports/eco${round}_before.txt
+report_hold $reports/eco${round}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco${round}_before.txt
 
 # A later round starts from the filled database of the round before.
@@ -94,7 +95,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
 # The route stage repaired hold to its margin already, so the ECO mends
 # only what its own changes break, and adds few cells next to the flops.
-repair_timing -hold -hold_margin 0 -verbose
+repair_hold_fresh 0
 
 # Placement, wires, route, fill and final views
 set report_prefix eco$round

@@ -120,7 +120,7 @@ puts $report [string trim $area]
 close $report
 report_worst_slack -max -digits 1 >> $reports/${report_prefix}.txt
 report_tns -digits 1 >> $reports/${report_prefix}.txt
-report_worst_slack -min -digits 1 >> $reports/${report_prefix}.txt
+report_hold $reports/${report_prefix}.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/${report_prefix}.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/${report_prefix}_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/${report_prefix}_paths.txt

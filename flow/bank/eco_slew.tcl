@@ -2,6 +2,7 @@
 source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
+source flow/common/hold.tcl
 read_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1

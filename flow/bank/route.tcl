@@ -2,6 +2,7 @@
 source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
+source flow/common/hold.tcl
 read_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -24,13 +25,13 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/route_global.txt
 report_tns -digits 1 >> $reports/route_global.txt
-report_worst_slack -min -digits 1 >> $reports/route_global.txt
+report_hold $reports/route_global.txt
 
 # Repair on global-route parasitics
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_fresh $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -83,7 +84,7 @@ puts $report [string trim $area]
 close $report
 report_worst_slack -max -digits 1 >> $reports/route.txt
 report_tns -digits 1 >> $reports/route.txt
-report_worst_slack -min -digits 1 >> $reports/route.txt
+report_hold $reports/route.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/route.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/route_paths.txt

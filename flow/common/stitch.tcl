@@ -38,15 +38,11 @@ if {$clocked != $scan_flops} {
 
 # Chain order
 # Each clock's flops are cut into bands by height, one band a chain, north
-# to south. A chain runs east along the lower half of its band and back west
-# along the upper half, so both ends lie near the scan pins on the west edge.
-proc by_location {axis order insts} {
-  set keyed [lmap inst $insts {
-    lassign [$inst getLocation] x y
-    list [expr {$axis eq "x" ? $x : $y}] [$inst getName] $inst
-  }]
-  return [lmap item [lsort -integer -$order -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
-}
+# to south. Along a band the flops go by clock gate, so that neighbours in a
+# chain share their clock path down to the gate. Ordered by location alone,
+# neighbours hung on different gates, and the derates of their two clock
+# paths made most of the bank's hold buffers, on scan inputs (run bank-4).
+source flow/common/chain_order.tcl
 
 set chains {}
 set clocks_left [dict size $flops_by_clock]
@@ -59,12 +55,8 @@ dict for {clock flops} $flops_by_clock {
   set first 0
   for {set band 0} {$band < $share} {incr band} {
     set last [expr {($band + 1) * [llength $flops] / $share - 1}]
-    set members [lrange $flops $first $last]
+    lappend chains [list $clock [by_clock_gate [lrange $flops $first $last]]]
     set first [expr {$last + 1}]
-    set half [expr {[llength $members] / 2}]
-    set south [by_location x increasing [lrange $members $half end]]
-    set north [by_location x decreasing [lrange $members 0 [expr {$half - 1}]]]
-    lappend chains [list $clock [concat $south $north]]
   }
 }
 if {$chains_left != 0} {

@@ -3,6 +3,7 @@ source flow/top/views.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
 source flow/common/reports.tcl
+source flow/common/hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
