@@ -36,3 +36,4 @@ include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/scan_top.mk
 include scripts/flat_timing.mk
+include scripts/views_checks.mk
