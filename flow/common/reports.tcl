@@ -49,7 +49,7 @@ proc write_clock_figures {file} {
 
 # Cell counts, with the SLVT share that the plan caps at 30%
 proc write_cell_counts {file} {
-  set counts [dict create cells 0 slvt 0 buffers 0 clock_buffers 0 ties 0 taps 0 fill 0 flops 0]
+  set counts [dict create cells 0 slvt 0 buffers 0 hold_buffers 0 clock_buffers 0 ties 0 taps 0 fill 0 flops 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match FILLER* $name] || [string match DECAP* $name]} {
@@ -59,6 +59,7 @@ proc write_cell_counts {file} {
     dict incr counts cells
     if {[string match *_SL $name]} { dict incr counts slvt }
     if {[string match BUF* $name]} { dict incr counts buffers }
+    if {[string match hold* [$inst getName]]} { dict incr counts hold_buffers }
     if {[string match clkbuf* [$inst getName]]} { dict incr counts clock_buffers }
     if {[string match TIE* $name]} { dict incr counts ties }
     if {[string match TAPCELL* $name]} { dict incr counts taps }
