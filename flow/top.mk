@@ -236,17 +236,19 @@ $(TOP_PLACE): $(TOP)/place.stamp
 TOP_CORNER_VIEWS = $(TOP_VIEWS)/smu_bank_SS.lib $(TOP_VIEWS)/smu_bank_FF.lib
 
 $(TOP)/cts.stamp: $(TOP_PLACE) FORCE
-	@$(STAMP) $@ flow/top/cts.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
+	@$(STAMP) $@ flow/top/cts.tcl flow/common/hold_slow.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
 	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
 	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
 	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) builder=$(TOP_CTS_MAX_SLEW)/$(TOP_CTS_BUFFER_DISTANCE) split=$(TOP_CLOCK_SLEW_TARGET)/$(TOP_CLOCK_SPLIT_DIAMETER)/$(TOP_CLOCK_SPLIT_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) clock=$(TOP_CLOCK_LAYERS) \
 	  bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
+# Hold at SS is repaired last, in a session with that corner alone.
 $(TOP_CTS): $(TOP)/cts.stamp
-	@$(call run,$(TOP_LOGS)/cts.log,$(TOP_ENV) $(TOP_CTS_ENV) STAGE_INPUT=$(TOP_PLACE) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
-	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt
+	@$(call run,$(TOP_LOGS)/cts.log,$(TOP_ENV) $(TOP_CTS_ENV) STAGE_INPUT=$(TOP_PLACE) STAGE_OUTPUT=$(TOP)/cts/kaolin_smu_tree.odb $(TOP_OPENROAD) flow/top/cts.tcl)
+	@$(call run,$(TOP_LOGS)/hold_slow.log,$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) STAGE_INPUT=$(TOP)/cts/kaolin_smu_tree.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/common/hold_slow.tcl)
+	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
 	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN)
 $(TOP_ROUTED): $(TOP)/route.stamp

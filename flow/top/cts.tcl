@@ -2,6 +2,7 @@
 source flow/top/views.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
+source flow/common/hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
@@ -503,19 +504,18 @@ puts "cts: [llength $trunk] trunk nets"
 write_tree_figures $reports/cts_tree_built.txt
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
 report_tns -digits 1 >> $reports/cts_before_repair.txt
-report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
+report_hold $reports/cts_before_repair.txt
 write_worst_paths $reports/cts_worst_before_repair.txt
 
 # Timing repair
 # SLVT is allowed from here on and counted in the reports. The hold buffers
 # can push the scan enable tree past the slew limit, so the electrical repair
-# runs again afterwards. Hold gets a margin because the fast corner is read
-# here with the slow corner's derates, and flat timing reads hold inside a
-# block a few ps worse than the block's view.
+# runs again afterwards. Hold gets a margin because flat timing reads hold
+# inside a block a few ps worse than the block's view.
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_fresh $::env(HOLD_MARGIN)
 repair_design
 
 # Legal placement
@@ -534,7 +534,7 @@ puts $report [string trim $area]
 close $report
 report_worst_slack -max -digits 1 >> $reports/cts.txt
 report_tns -digits 1 >> $reports/cts.txt
-report_worst_slack -min -digits 1 >> $reports/cts.txt
+report_hold $reports/cts.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/cts.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/cts_paths.txt

@@ -2,6 +2,7 @@
 source flow/top/views.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
+source flow/common/hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -104,7 +105,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/route_global.txt
 report_tns -digits 1 >> $reports/route_global.txt
-report_worst_slack -min -digits 1 >> $reports/route_global.txt
+report_hold $reports/route_global.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/route_global.txt
 write_worst_paths $reports/route_global_worst.txt
 
@@ -112,7 +113,7 @@ write_worst_paths $reports/route_global_worst.txt
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_fresh $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -120,7 +121,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/route_repair.txt
 report_tns -digits 1 >> $reports/route_repair.txt
-report_worst_slack -min -digits 1 >> $reports/route_repair.txt
+report_hold $reports/route_repair.txt
 write_worst_paths $reports/route_repair_worst.txt
 
 # Antennas
@@ -198,7 +199,7 @@ puts $report [string trim $area]
 close $report
 report_worst_slack -max -digits 1 >> $reports/route.txt
 report_tns -digits 1 >> $reports/route.txt
-report_worst_slack -min -digits 1 >> $reports/route.txt
+report_hold $reports/route.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/route.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/route_paths.txt
