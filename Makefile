@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci signoff cases bench mutants model
+.PHONY: all ci signoff cases bench mutants proofs proofs-bad model
 
 all: bank-place top-place
 
@@ -27,6 +27,15 @@ bench:
 mutants:
 	signoff run signoff/smu_bank.toml --only mutants -j 8 --out build/signoff-mutants/smu_bank
 	signoff run signoff/kaolin_smu.toml --only mutants -j 8 --out build/signoff-mutants/kaolin_smu
+
+# equivalence proofs of mutants that no port shows, outside CI (about 40 minutes)
+MUTANT_PROOFS := ingress_bank_count response_reset_present bank_exe_valid
+proofs:
+	for name in $(MUTANT_PROOFS); do python3 tb/formal/prove.py $$name build/proofs/$$name || exit 1; done
+
+# With a reset shorter than the specification's, the difference must show.
+proofs-bad:
+	python3 tb/formal/prove.py --short-reset 2 ingress_bank_count build/proofs/bad_ingress_bank_count
 
 include model/model.mk
 include flow/bank.mk

@@ -198,3 +198,95 @@ not exist yet, the name is the one planned for it.
        an access whenever ``psel`` is high.
      - top bench +test=reset_apb (APB access in the first pclk cycle after
        ``presetn``)
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check catches every mutant of its default draw at both
+levels. The draws of ``--seed 2`` and ``--seed 3`` leave the six survivors
+below. None of them changes what a port shows while the resets keep to the
+lengths in the interface specification (Resets, Bank reset), so no testbench
+run can catch them, and the benches were not changed for them. Three are
+answered by a proof that the mutant and the design give the same outputs. For
+the other three this rests on the reasoning in the table, and they stay open.
+
+A proof is run by ``tb/formal/prove.py NAME FOLDER``. It builds a miter of the
+design and the mutant from the RTL, lets ``rst_n`` rise only after its minimum
+length (48 cycles at the top, 8 at the bank) from the start and after every
+fall, holds ``scan_en`` low, and starts both copies in the same state. It then
+proves by k-induction on smtbmc with z3 that every output and every flop of the
+two copies stay equal, except the flops named in the table, which may differ
+only where their data is never used. Clock gates act as the enables of their
+flops. In the bank proofs both copies of each macro read the same free data,
+and the two copies' macro pins are proved equal, so their rows never differ.
+The top proofs take only the modules that the mutant reaches, with the core
+reset path as it stands after five cycles of ``rst_n`` low. The banks' and the
+pipelines' outputs there are free inputs, bounded only by rules that the bank's
+RTL guarantees, and each harness names them. A bank proof also holds for the
+bank copies at the top, whose ``rst_n`` is low for at least 48 cycles. For
+mutants 28, 103 and 104 the same miter fails with ``--short-reset 2`` (1 at the
+bank), which shows that the reset length is what hides them. Every draw still
+meets the check's bars (26 of 30 and 14 of 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 32 30 20
+
+   * - draw
+     - mutant
+     - change
+     - outcome
+     - allowed to differ
+   * - top, ``--seed 2``
+     - 6
+     - ``smu_config_core``: ``return_valid`` stuck at 1 in ``capture_lo``, so
+       ``read_lo`` also loads while the read waits for its first beat
+     - open. The lo beat always overwrites it before the acknowledge, and the
+       APB side captures it only on a synchronized acknowledge, which a core
+       reset of 48 cycles outlasts. A two-clock miter on abc pdr was
+       stopped unfinished after 18 minutes, and none was run on z3.
+     -
+   * - top, ``--seed 3``
+     - 28
+     - bank 1, port 2: ``rst_n && !reset`` stuck at 1 in ``present``, so the
+       port presents in the first two cycles of the bank's reset
+     - proved equivalent (``response_reset_present``). The collector is
+       already in reset then, and the data and tag that it loads are
+       undefined until the first response after the reset.
+     - response queue entries and pointers in those two cycles, held data and
+       tag, collector entries that no pointer reaches
+   * - top, ``--seed 3``
+     - 103
+     - pipe 3: the increment of the counter for bank 4 is not held off by
+       ``core_reset``
+     - proved equivalent (``ingress_bank_count``). A ``req3_deq`` pulse
+       counted in reset is followed by reset cycles without one, which set
+       the counter back to 4.
+     - that counter while ``core_reset`` has been high for two cycles
+   * - top, ``--seed 3``
+     - 104
+     - bank 2: ``exe_valid`` not cleared by reset, so it stays high for the
+       first reset cycle
+     - proved equivalent (``bank_exe_valid``). The result stage is cleared
+       at the same edge, so nothing is written or answered, and the data that
+       it loads is replaced before use.
+     - ``exe_valid`` after a reset edge, the result stage's data while it
+       holds no request
+   * - bank, ``--seed 2``
+     - 107
+     - ``config_op != CFG_PROG_WRITE`` stuck at 1, so a program write also
+       runs through the pipeline as a read and write back of entry
+       ``cfg_addr`` with both halves kept
+     - open. The entry is written back with its own value, forwarding
+       included, so no port shows it. A proof needs the macros' rows
+       modelled, which the proofs above leave out.
+     -
+   * - bank, ``--seed 3``
+     - 4
+     - reset value of ``merge_opb[2]`` inverted in ``smu_bank_programs``
+     - open. No merge ever uses the operand choice of an unloaded program,
+       because a request keeps a merge class only while its program is
+       loaded. The proof (``bank_merge_operand``) passed its base case, but
+       its induction was stopped unfinished after 58 minutes.
+     - ``merge_opb[2]`` while program 2 is unloaded, a lane's operand unless
+       it is folded into a merged group
