@@ -402,6 +402,14 @@ runs in the west strip to the nearest inner channel. Channel 1 (y = 277.57 to
 198. The busiest cut of the west strip is just north of channel 1, with 124
 wires.
 
+The strip also has rows, 8.96 um long between the die edge and the banks'
+halo, with an endcap tap at each end. Each pipeline pin gets a buffer beside
+it there, and repair puts the repeaters of the pipeline wires along the strip.
+Without those rows (run top-17) a pin's first cell stood in the nearest channel
+up to 80 um away, and two inputs ran 88 um of M3 down the strip at up to
+160 ps of slew. The floorplan check holds the wire from each pipeline pin to
+its first cell to 10 um.
+
 Wires and tracks
 ----------------
 
@@ -912,8 +920,10 @@ Scan
 ----
 
 Every flop becomes an ``SDFH`` scan flop after floorplan, and the chains are
-stitched by location after global placement. A chain holds flops of one clock
-only, so no lockup latch is needed. Chains are planned at most 450 flops long,
+stitched after global placement. Each clock's flops are cut into bands by
+height, one band a chain, and along a band the flops go by clock gate, so
+that neighbours in a chain share their clock path down to the gate. A chain
+holds flops of one clock only, so no lockup latch is needed. Chains are planned at most 450 flops long,
 which leaves room for ECO flops under the 500 allowed.
 
 .. list-table::

@@ -29,3 +29,6 @@ bank-9,2026-12-25,smu_bank,ECO and sign-off (rebuild),0.0054,0.0,0.0127,0,0,6443
 top-17,2026-12-25,kaolin_smu,route,-0.0461,-0.6738,0.0004,0,6,,,tree with midway trunk buffers and a delay buffer in every group; skew 69.7 ps insertion 574.2 ps; 107 slew misses; 6 shorts of one net at u_bank2's pin edge
 top-17-eco,2026-12-25,kaolin_smu,ECO (two rounds and a slew stage),0.0072,0.0,0.0025,0,0,,38051,slew stage: drivers sized to extracted loads and every net with a wire near a marker routed again; 2 slew misses (88 um of M3 in the west strip)
 top-17-signoff,2026-12-25,kaolin_smu,sign-off (recorded),0.0072,0.0,0.0119,0,0,5223,38051,SIGNOFF OPEN: 28 checks pass incl. DRC LVS routing clocks IR; open: 2 data pins over 120 ps; own clock slew passes (54.1 ps); IR sum 1.54%
+top-18,2026-12-25,kaolin_smu,route,-0.0456,-0.8106,-0.0026,0,6,,,west strip with rows and a buffer beside every pipeline pin (longest pin wire 80.1 to 0.4 um); 99 slew misses; route stage's reports cut short by an edit of its script while it ran
+top-18-eco,2026-12-25,kaolin_smu,ECO (two rounds and a slew stage),0.0067,0.0,0.0100,0,0,,40394,no slew miss after round two; hold 10.0 ps slow and 12.4 ps fast under each corner's own derates; 1256 hold buffers
+top-18-signoff,2026-12-25,kaolin_smu,sign-off (recorded),0.0067,0.0,0.0124,0,0,5197,33722,SIGNOFF PASS: 30 checks; own checks pass (clock slew 56.4 ps; IR sum 1.54%; flat setup 0.0 ps hold 12.4 ps; scan 113 chains) except trunk layers (264 on 62 of 499 nets)

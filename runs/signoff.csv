@@ -8,11 +8,11 @@ kaolin_smu,core_area_um2,113571
 kaolin_smu,die_area_um2,113898
 kaolin_smu,excepted_endpoints,476
 kaolin_smu,exceptions,16
-kaolin_smu,hold_slack_ns,0.011914
+kaolin_smu,hold_slack_ns,0.01241
 kaolin_smu,max_delays_ns,1.176
 kaolin_smu,period_ns,1.176
-kaolin_smu,power_mw,114.986
-kaolin_smu,setup_slack_ns,0.007189
+kaolin_smu,power_mw,115.065
+kaolin_smu,setup_slack_ns,0.006718
 kaolin_smu,synth_cells,18358
 kaolin_smu,timed_endpoints,32772
 kaolin_smu,wire_length_um,762899

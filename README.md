@@ -8,27 +8,27 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-17.png)
+![routed top](runs/top-18.png)
 
-The routed top (run top-17): the eight banks in two columns, the west column
+The routed top (run top-18): the eight banks in two columns, the west column
 mirrored so that every bank's pin edge faces the 40 um spine, which holds the
-top logic, and the pipeline pins on the west edge. The routed bank, with its
+top logic, and the pipeline pins on the west edge, with their buffers and
+repeaters in the strip's rows beside them. The routed bank, with its
 eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
 
 ## Status
 
-The bank, `smu_bank`, is signed off: its routed layout gives SIGNOFF PASS
-(run bank-8, commit acef2bc, and again from a clean build folder in run
-bank-9 at commit 43c32c6, with the same figures). The top, `kaolin_smu`, is
-not signed off. It is routed against the signed-off bank, with two ECO rounds
-and a slew stage, and streamed to GDS (run top-17, layout from commit
-b15bb02). Its recorded sign-off run in both modes, on that layout and
-commit, gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, clocks, IR and
-timing at every corner among them (setup +7.2 ps at aged SS, hold +11.9 ps at
-FF), and two data pins over the 120 ps slew limit stay open in
-`signoff/pending`. Flat timing across the hierarchy, the clock-pin slew at
-every corner and mode, the summed IR drop and scan shift pass on the final
-layouts of both levels. The trunk-layer check fails at both levels. RTL
+Both levels give SIGNOFF PASS on their routed layouts, each in its own run
+of the separate stages. The bank, `smu_bank`, passed in run bank-8 (commit
+acef2bc) and again from a clean build folder in run bank-9 (commit 43c32c6),
+with the same figures. The top, `kaolin_smu`, passed in run top-18 (layout
+from commit 193f782, against bank-9's views): 30 checks, DRC, LVS, routing,
+clocks, IR and timing at every corner among them (setup +6.7 ps at aged SS,
+hold +12.4 ps). Flat timing across the hierarchy, the clock-pin slew at every
+corner and mode, the summed IR drop, scan shift and the floorplan targets pass
+on the final layouts of both levels. The trunk-layer check fails at both
+levels, and one clean `make signoff` of both levels from an empty build
+folder has not been run yet. RTL
 freeze is declared below. The figures come from the runs in `runs/` (table
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
 function checks, at the commits named. The specification is in
@@ -47,28 +47,29 @@ function checks, at the commits named. The specification is in
 | bank power at aged SS, sustained workload | | 12.9 mW (10.3 mW in the macros) | bank-8, acef2bc |
 | bank trunk on M5 and M6 | every segment | 16 steps of 0.12 to 0.22 um on M4 (open) | `check-trunk-bank` on bank-8 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 71.8 ps, 574.1 ps (FF: 35.4 ps, 322.2 ps) | `check-flat-timing` on top-17 and bank-9 |
-| flat timing across the hierarchy | setup at aged SS, hold at FF | +1.8 ps, +11.9 ps (hold at aged SS +7.4 ps) | `check-flat-timing` on top-17 and bank-9 |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 76.0 ps, 576.9 ps (FF: 37.4 ps, 322.9 ps) | `check-flat-timing` on top-18 and bank-9 |
+| flat timing across the hierarchy | setup at aged SS, hold at FF | 0.0 ps, +12.4 ps (hold at aged SS +10.6 ps) | `check-flat-timing` on top-18 and bank-9 |
 | top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | OPEN: 28 checks pass (DRC, LVS, routing, clocks, IR, slack, corners, crossings, gatesim, equiv, power, levels); 2 data pins over 120 ps open | top-17, b15bb02 |
-| top detailed route | 0 markers | 0 | top-17, b15bb02 |
-| top setup at aged SS, hold at FF | 0 ps | +7.2 ps, +11.9 ps (extracted, 5% OCV) | top-17, b15bb02 |
-| top power at aged SS, sustained workload | | 115.0 mW, the eight banks included | top-17, b15bb02 |
-| top clock-pin slew, every corner and mode | 60 ps | 54.1 ps at aged SS, 46.2 ps at TT, 45.2 ps at FF | `check-clock-slew-top` on top-17 |
-| top data slew | 120 ps | 159.9 ps and 124.4 ps at aged SS, 2 pins over (open) | top-17, b15bb02 |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-17, b15bb02 |
-| IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-17 and bank-9 |
-| top trunk on M6 and M7 | every segment | 253 wires and vias off them on 53 of 499 trunk nets (open) | `check-trunk-top` on top-17 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, DRC and LVS included | top-18, 193f782 |
+| top detailed route | 0 markers | 0 | top-18, 193f782 |
+| top setup at aged SS, hold | 0 ps | +6.7 ps, +12.4 ps (extracted, 5% OCV) | top-18, 193f782 |
+| top power at aged SS, sustained workload | | 115.1 mW, the eight banks included | top-18, 193f782 |
+| top clock-pin slew, every corner and mode | 60 ps | 56.4 ps at aged SS, 51.8 ps at TT, 50.7 ps at FF | `check-clock-slew-top` on top-18 |
+| top data slew | 120 ps | met (sign-off electrical) | top-18, 193f782 |
+| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.5 um (top-17: 80.1 um) | `check-top-floorplan` on top-18 |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-18, 193f782 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-18 and bank-9 |
+| top trunk on M6 and M7 | every segment | 264 wires and vias off them on 62 of 499 trunk nets (open) | `check-trunk-top` on top-18 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
 | bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
-| SLVT share | at most 32% | bank 0.26%, top 0.54%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-17 |
-| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-17 |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants, acef2bc |
-| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 | sign-off mutants, 4ff07fb and later |
+| SLVT share | at most 32% | bank 0.26%, top 0.49%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-18 |
+| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-18 |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 30 and 19 at --seed 2; 29 and 20 at --seed 3 | sign-off mutants, acef2bc and ab52e15 |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | sign-off mutants, 4ff07fb and later |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
 
 Figures that pass through the register file rest on its typical-only view,
@@ -91,21 +92,30 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Top data slew: two inputs of `pipe3` run from the west strip up to the
-  channel above `u_bank6`, where the second ECO round put two repeaters, and
-  from there 88 um down the strip on M3 to the south margin. A BUFx24 driver
-  leaves 159.9 ps and 124.4 ps at aged SS, and the strip has no rows for a
-  repeater (run top-17, `signoff/pending`). Routing those inputs through the
-  channel and the spine instead has not been tried.
-- Trunk layers: the top's trunk leaves M6 and M7 in 253 wires and vias on 53
+- Trunk layers: the top's trunk leaves M6 and M7 in 264 wires and vias on 62
   of its 499 trunk nets, mostly short steps of the spine row trunks between
-  group buffers a few um apart, and the bank's in 16 short steps on M4 (run
-  bank-8). The detailed router has no layer bound for one net.
-- Survivors of other mutant draws at the top: config `return_valid` at
-  --seed 2, and at --seed 3 a bank response slot and a bank stage-E valid
-  held through reset and a pipeline's bank counter incremented during reset.
-  Each changes the ports only with a reset shorter than the specification's
-  minimum, or not at all, as argued in the commit messages; they stay listed.
+  group buffers a few um apart (run top-18), and the bank's in 16 short steps
+  on M4 (run bank-8). The detailed router has no layer bound for one net.
+  Limiting the router's layers to M5 and M6 for a second pass over the bank's
+  trunk nets left their M1 pins unreachable (DRT-0255). Routing the trunk
+  nets alone, before any signal net, left 9 wires and vias off M5 and M6 on
+  the bank's 26 trunk nets.
+- Hand-off timing views: `write_timing_model` leaves out the long-life
+  grade's derates, so the bank's views are optimistic against flat timing of
+  the routed bank on their setup and hold checks, by up to 69 ps at aged SS
+  and 20 ps at FF (`make views-checks`, which fails on it). The top's grade
+  derates the bank's clock-to-output arcs, which then match within 0.2 ps.
+  Flat timing of the whole design passes, so the layouts stand. The top's
+  worst setup path, from `u_bank0`, reads +6.7 ps at sign-off and 0.0 ps flat.
+- Mutant survivors of other draws: three of the top's (a bank response slot
+  and a stage-E valid held through reset, a pipeline's bank counter
+  incremented during reset) are proved equivalent to the design under the
+  specification's reset lengths (`make proofs`). The config's `return_valid`
+  at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
+  value) stay listed with their reasons in the design review.
+- No clean `make signoff` from an empty build folder has been run since these
+  changes, and the top has not been rebuilt against a bank built with the new
+  chain order and hold repair.
 
 ## Build and test
 
