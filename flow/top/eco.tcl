@@ -24,7 +24,7 @@ read_spef -corner slow $::env(SPEF_FILE)
 read_spef -corner fast $::env(SPEF_FILE)
 report_worst_slack -max -digits 1 > $reports/eco${round}_before.txt
 report_tns -digits 1 >> $reports/eco${round}_before.txt
-report_worst_slack -min -digits 1 >> $reports/eco${round}_before.txt
+report_hold $reports/eco${round}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/eco${round}_before.txt
 
 if {$round > 1} {
@@ -177,7 +177,7 @@ puts "eco: [dict size $clock_upsized] clock drivers up one step: $clock_upsized"
 # it, since the route stage repaired it to its margin.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0 -verbose
+repair_hold_fresh 0
 
 # Placement, wires, route, fill and final views
 # The tail is the bank's. It writes its clock report through
