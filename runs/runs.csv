@@ -32,3 +32,4 @@ top-17-signoff,2026-12-25,kaolin_smu,sign-off (recorded),0.0072,0.0,0.0119,0,0,5
 top-18,2026-12-25,kaolin_smu,route,-0.0456,-0.8106,-0.0026,0,6,,,west strip with rows and a buffer beside every pipeline pin (longest pin wire 80.1 to 0.4 um); 99 slew misses; route stage's reports cut short by an edit of its script while it ran
 top-18-eco,2026-12-25,kaolin_smu,ECO (two rounds and a slew stage),0.0067,0.0,0.0100,0,0,,40394,no slew miss after round two; hold 10.0 ps slow and 12.4 ps fast under each corner's own derates; 1256 hold buffers
 top-18-signoff,2026-12-25,kaolin_smu,sign-off (recorded),0.0067,0.0,0.0124,0,0,5197,33722,SIGNOFF PASS: 30 checks; own checks pass (clock slew 56.4 ps; IR sum 1.54%; flat setup 0.0 ps hold 12.4 ps; scan 113 chains) except trunk layers (264 on 62 of 499 nets)
+bank-10,2026-12-25,smu_bank,route (ECO stopped),-0.0049,-0.0103,0.0075,0,0,6215,30832,chains by clock gate; hold repaired with fresh clock derates at FF and a slow-corner session; 1884 hold buffers against 5141; ECO rounds stopped on DRT-1231 at scan inputs (514 markers); not signed off
