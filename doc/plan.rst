@@ -170,6 +170,15 @@ synthesizes to 18,453 cells (1,232 of them buffers) and 6,332 flops (run
 top-9), so the unit has about 8 x 24,206 + 18,453 = 212,000 cells against the
 plan's 207,000.
 
+Repair and the clock trees take that to about 310,000 placed cells (8 x
+34,038 in bank-9 and 40,394 in top-18, taps included). In the bank the
+difference is mostly buffers: 9,067 of its 34,038 cells, 5,141 of them for
+hold, and 2,000 taps. Hold repair on the fast corner's sign-off view and
+chains ordered by clock gate bring the bank to about 30,800 cells after
+routing (run bank-10), and the unit to about 287,000. The rest is slew
+repair of the long wires between the hub and the banks, the taps of the
+top's channels and strip (6,664), and the clock trees.
+
 .. list-table::
    :header-rows: 1
 
@@ -697,6 +706,18 @@ bank pins' arrival plus the bank's own 299 ps). The chain's buffers stand
 evenly along the line from the driver to the group, so they also repeat that
 wire. In run top-15, with the chains at the groups, one buffer drove 13
 chains up to 120 um apart and clock pins reached 127 ps at aged SS.
+
+Hold is repaired as sign-off judges it. Sign-off times hold at FF on fresh
+cells (a late cell derate of 1.05) and at SS on aged ones (1.134), but a
+repair session has one set of derates for both corners. We therefore set the
+clock cells' late derate to 1.05 for each hold repair, which gives the fast
+corner exactly its sign-off view, and the tree stage ends with a session of
+the slow corner alone that repairs its hold with the aged derates. With the
+aged derates at both corners, bank-9 carried 5,141 hold buffers. With this
+and the chains ordered by clock gate, bank-10 carried about 1,900 after
+routing and 3,200 fewer cells. Its ECO rounds did not finish, so the
+figures of the signed-off levels (bank-9 and top-18) still come from the
+earlier repair. The top's flow has the same change, not yet run.
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~

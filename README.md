@@ -113,9 +113,17 @@ the floorplan of top-13, which places the bank at that size.
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
+- Hold repair: the flow now repairs hold on the fast corner's sign-off view
+  (fresh clock derates) and the slow corner's in a session of its own, and
+  orders the bank's chains by clock gate. On the bank this took the hold
+  buffers from 5,141 to about 1,900 and the cells after routing from 33,995 to
+  30,832 (run bank-10), but its ECO rounds stopped on scan inputs without an
+  access point (DRT-1231) and left 514 markers. So the committed bank flow
+  does not reach a clean layout yet, and the signed-off bank is bank-9, built
+  with the earlier repair (commit 43c32c6). The top's flow has the same hold
+  change and has not run with it.
 - No clean `make signoff` from an empty build folder has been run since these
-  changes, and the top has not been rebuilt against a bank built with the new
-  chain order and hold repair.
+  changes, and the top has not been rebuilt against a new bank.
 
 ## Build and test
 
@@ -151,6 +159,8 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode at aged SS |
 | `make own-checks`, `make own-checks-bad` | trunk layers, clock-pin slew, summed IR drop and the top floorplan, and each on a bad input, where it must fail |
 | `make check-flat-timing`, `check-scan-top` | flat timing across the hierarchy, and the top's scan shift (each with a `-bad` twin) |
+| `make views-checks`, `make views-checks-bad` | the hand-off views read back as integration reads them: abstracts and netlist linked, pin sides and order from the LEF, the bank's Liberty against flat timing, GDS top cell and instances |
+| `make proofs`, `make proofs-bad` | equivalence proofs on z3 of the mutant survivors that no port shows, and the short-reset control that must fail (outside CI, about 40 minutes) |
 
 `build/` is where every result goes; make it a link to a folder outside the
 checkout if you like. Each stage reruns only when the content of its inputs
