@@ -46,6 +46,14 @@ a driving cell on the ports, so the chip's own drivers count once.
 The SRAM macro has a typical Liberty view only. Every timing figure in the
 Liberty models that passes through a macro is therefore an estimate.
 
+The Liberty models leave out the long-life derates, because
+``write_timing_model`` drops them. Read with the grade's cell derates, as the
+unit's own constraints apply them, a bank model's clock-to-output arcs match
+flat timing of the routed bank within 0.2 ps, but its input setup and hold
+checks are optimistic by up to 69 ps and 43 ps at aged SS and 20 ps and 12 ps at
+FF (``make views-checks``). Until the models carry the grade, time paths into
+the unit's ports against flat timing, or keep that much margin on them.
+
 Clocks and port timing
 ----------------------
 
@@ -151,7 +159,8 @@ Pins
      - 528
      - pipe 0 at the north end to pipe 3 at the south end, each pipeline's
        132 pins together and in that pipeline's own pin order. They are spread
-       over the whole edge, about one every 0.686 um, on M4 and M6.
+       over the whole edge, one every 0.712 um, on M4. Each pin has a buffer
+       within 1 um of it inside the unit.
    * - north
      - 85
      - the APB ports, both clocks and both resets, over the spine, on M5.
@@ -182,7 +191,32 @@ package and the chip's supply above them is the chip's. If the chip's bump
 sites over the unit are sparser than the model, the top's share must be
 computed again with the chip's bump map.
 
-The current layout meets both shares. Its sign-off run (run top-17) read
+The current layout meets both shares. Its sign-off run (run top-18) read
 1.29% on VDD and 1.17% on VSS at the top alone, and the bank 0.36%, with the
 bumps modelled as source points under each pad on the M9 straps
 (``signoff/kaolin_smu.sources.toml``, written by ``make top-bump-sources``).
+
+Power
+-----
+
+At aged SS with the sustained workload of the testbench, the unit draws
+115.1 mW, of which each bank draws 12.9 mW and its SRAM macros 10.3 mW (runs
+top-18 and bank-9). The macro figure rests on the macros' typical view with
+1.0 mW each, so it is an estimate.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - clock trunk layers
+     - the trunks leave their assigned layers (M5 and M6 in the bank, M6 and
+       M7 at the top) in short steps near their buffers: 264 wires and vias
+       on 62 of the top's 499 trunk nets, and 16 steps on M4 in the bank. Timing
+       and clock slew are signed off on the layout as it is.
+   * - Liberty models
+     - without the long-life derates, as described under Deliverables
+
