@@ -45,6 +45,21 @@ if {[check_antennas -report_file $reports/route_antennas_global.txt]} {
   check_placement -verbose
 }
 
+# Trunk first
+# The router has no layer bound for one net, and with every net at once it
+# stepped the trunk through M4 between M5 tracks (48 wires and vias in
+# bank-9). The trunk nets are routed alone first, along guides on M5 and M6,
+# and the other nets then route around them. On bank-9's tree that left 9 off
+# those layers and no marker, and the second route kept the trunk's wires.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne $trunk_rule} {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+global_route -congestion_report_file $reports/route_congestion_trunk.rpt
+
 # Detailed route
 # The router's passes are bounded. Unbounded, it took about 2.5 minutes a
 # pass past the 9th with the markers falling 3 to 4% a pass (251 left), so
