@@ -98,8 +98,9 @@ the floorplan of top-13, which places the bank at that size.
   on M4 (run bank-8). The detailed router has no layer bound for one net.
   Limiting the router's layers to M5 and M6 for a second pass over the bank's
   trunk nets left their M1 pins unreachable (DRT-0255). Routing the trunk
-  nets alone, before any signal net, left 9 wires and vias off M5 and M6 on
-  the bank's 26 trunk nets.
+  nets alone before the other nets left 9 wires and vias off M5 and M6 on the
+  bank's 26 trunk nets and no marker (run trunk-1). The bank's route stage now
+  does that, which has not run in a full build yet.
 - Hand-off timing views: `write_timing_model` leaves out the long-life
   grade's derates, so the bank's views are optimistic against flat timing of
   the routed bank on their setup and hold checks, by up to 69 ps at aged SS
