@@ -82,18 +82,6 @@ for {set attempt 1} {1} {incr attempt} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
   set nets [neighbour_nets $inst 2.0]
-
-  # On a second stop every signal wire is taken up, and the route runs again
-  # along the global guides. In bank-10 each round stopped twice on scan
-  # inputs, and routing their neighbours again left 514 markers.
-  if {$attempt == 2} {
-    set nets {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
