@@ -84,8 +84,17 @@ Each time the stage took up the wires of every net within 2 um of the cell
 round two with 514, which did not fall over its last 17 passes. Nearly all are
 M1 and M2 spacing between the gated clock nets of the queues and responses and
 the rails. The route stage itself ended clean, and bank-9, with the same ECO
-scripts, never met the error. The cause was not found in this run, and the
-slew stage was stopped.
+scripts, never met the error. The slew stage was stopped.
+
+Round one was then run again with a fallback that takes up every signal wire
+on the second stop and routes the whole bank along its guides. The route ran
+its 20 passes from 13,649 markers and ended with 898 again, the same count as
+before, so the markers do not come from the order of routing. Of the 898, 795
+are M1 and M2 spacing, 664 of them between the gated clock nets below the
+clock gates and the rails, 53 are shorts, and the rest end-of-line and cut
+spacing. Something that the ECO session places or sizes on the clock nets
+below the gates is the likely cause, and it was not found in this stop. The
+fallback gained nothing and was taken out again.
 
 The bank that the top reads and that signs off stays bank-9. The next steps are
 to find why the scan inputs lose their access point after the ECO's
