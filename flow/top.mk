@@ -217,7 +217,7 @@ $(TOP_GLOBAL_PLACE): $(TOP)/global_place.stamp
 	@cat $(TOP)/reports/global_place.txt
 
 $(TOP)/stitch.stamp: $(TOP_GLOBAL_PLACE) FORCE
-	@$(STAMP) $@ flow/top/stitch.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_GLOBAL_PLACE) $(TOP_VIEWS)/smu_bank_SS.lib \
+	@$(STAMP) $@ flow/top/stitch.tcl flow/common/chain_order.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_GLOBAL_PLACE) $(TOP_VIEWS)/smu_bank_SS.lib \
 	  chains=$(TOP_SCAN_CHAINS) limit=$(TOP_SCAN_CHAIN_LIMIT)
 $(TOP_STITCH): $(TOP)/stitch.stamp
 	@mkdir -p $(dir $(TOP_CHAINS))
