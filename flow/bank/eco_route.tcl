@@ -1,7 +1,9 @@
 # The end of every smu_bank ECO stage: placement of the changed cells, their wires, the route, fill and the final views
 # Placement of new and resized cells
 # Every other cell is locked, so that only the changed ones move.
+# Cells that were locked before (taps, end caps) stay locked.
 set changed $moved
+set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $moved $inst] >= 0} {
     continue
@@ -11,14 +13,13 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 puts "eco: [llength $changed] new or resized cells"
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
@@ -42,31 +43,28 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${report_prefix}_congestion.rpt
 
+# Tree rules
+# The tree builder gives each gated root net a rule of double spacing
+# (CTS_NDR_*). A router session that reads the routed database judges the
+# vias at those nets' M1 pins against the rails by that spacing, and cannot
+# mend them: on bank-10's clean route database, unchanged, it found 401
+# such markers and kept all 401. The kit's rules hold there (the route stage
+# left no marker and the sign-off deck passes), so the ECO routes those nets
+# by the kit's rules. The trunk's own rule (clock_trunk) stays.
+set tree_rules 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr tree_rules
+  }
+}
+puts "eco: $tree_rules nets routed without the tree builder's rule"
+
 # Detailed route
 # The router can stop on a pin that has lost its access point to the wires
 # of nets that the ECO left alone (DRT-1231). The wires of every net on that
-# cell and on its neighbours are then taken up, and the route runs again
-# along their global guides.
-proc neighbour_nets {inst distance} {
-  set box [$inst getBBox]
-  set reach [expr {int($distance * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set nets {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
+# cell are then taken up, and the route runs again along their global guides.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${report_prefix}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
@@ -81,14 +79,15 @@ for {set attempt 1} {1} {incr attempt} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  set nets [neighbour_nets $inst 2.0]
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend nets [$net getName]
     }
   }
-  puts "eco: route attempt $attempt stopped at $inst_name, [dict size $nets] nearby nets to route again"
+  puts "eco: route attempt $attempt stopped at $inst_name, its [llength $nets] nets to route again"
 }
 check_antennas -report_file $reports/${report_prefix}_antennas.txt
 
