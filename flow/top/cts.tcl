@@ -459,6 +459,8 @@ estimate_parasitics -placement
 # Trunk nets
 # The trunk runs from a clock pin through the tree buffers to the last
 # buffer level. Dummy loads are buffers with no output net and end no level.
+# A bank's clock pin continues the tree inside the bank, so the row nets to
+# the bank pins are trunk too (top-18 left them without the rule).
 proc trunk_nets {root_net} {
   set trunk {}
   set level [list $root_net]
@@ -466,14 +468,18 @@ proc trunk_nets {root_net} {
     set next_level {}
     foreach net $level {
       set buffers {}
+      set banks 0
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
             [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend buffers $inst
         }
+        if {[[$inst getMaster] isBlock]} {
+          incr banks
+        }
       }
-      if {[llength $buffers]} {
+      if {[llength $buffers] || $banks} {
         lappend trunk $net
         foreach inst $buffers {
           lappend next_level [[$inst findITerm Y] getNet]

@@ -132,6 +132,21 @@ if {[check_antennas -report_file $reports/route_antennas_global.txt]} {
   check_placement -verbose
 }
 
+# Trunk first
+# The router has no layer bound for one net. With every net at once it took
+# the row trunks to the bank pins along M4 under the crossbar's M6 tracks
+# (156 of the 264 trunk wires and vias off M6 and M7 in top-18). The trunk
+# nets are routed alone first, along their guides on the clock layers, and
+# the other nets then route around them, as in the bank.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne $trunk_rule} {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+global_route -congestion_report_file $reports/route_congestion_trunk.rpt
+
 # Detailed route
 # The router's passes are bounded, so the stage ends with what is left and
 # the DRC report lists it.
