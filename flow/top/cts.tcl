@@ -181,10 +181,26 @@ set north_middle [trunk_buffer clkbuf_trunk_north_middle $x_centre [expr {($y_ce
 set south_middle [trunk_buffer clkbuf_trunk_south_middle $x_centre [expr {($y_centre + $y_south) / 2}] $centre]
 set north [trunk_buffer clkbuf_trunk_north $x_centre $y_north $north_middle]
 set south [trunk_buffer clkbuf_trunk_south $x_centre $y_south $south_middle]
+# Bank buffers
+# A row buffer on the centre line drove both pins of its row in top-18, and
+# the global router took that net for a leaf, since a bank's clock pin is a
+# register clock pin to it: it ran 40 um along M4 beside the M6 straps, 54
+# trunk wires and vias off M6 and M7 a row. Each bank pin gets a buffer of
+# its own beside it instead, across the bank's halo, so the north and south
+# nets carry the trunk on M6 and M7 to the pins and the last hop is pin
+# access. The depth of the tree stays the same.
+set bank_gap [expr {int(($::env(BANK_HALO) + 0.3) * $dbu)}]
 foreach row [list $row0 $row1 $row2 $row3] parent [list $north $north $south $south] index {0 1 2 3} {
-  set row_net [trunk_buffer clkbuf_trunk_row$index $x_centre $row $parent]
   foreach iterm [dict get $rows $row] {
-    $iterm connect $row_net
+    set bank [$iterm getInst]
+    set width [[[ord::get_db] findMaster $::env(TRUNK_BUFFER)] getWidth]
+    if {[$bank getOrient] eq "MY"} {
+      set x [expr {[[$bank getBBox] xMax] + $bank_gap + $width / 2}]
+    } else {
+      set x [expr {[[$bank getBBox] xMin] - $bank_gap - $width / 2}]
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $iterm connect [trunk_buffer clkbuf_trunk_[$bank getName] $x $pin_y $parent]
   }
 }
 
