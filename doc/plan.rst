@@ -685,13 +685,19 @@ SS and the macros 52 ps ahead. The trunk nets carry double spacing on M5 and
 M6 but normal width, since those layers allow rectangles only and the wide
 wires left markers at their vias that the router could not clear. The
 global router keeps only the trunk nets, which drive no register, on M5 and
-M6, so the leaves use every layer.
+M6, so the leaves use every layer. The detailed router has no layer bound for
+one net, so at both levels the route stage routes the trunk nets alone first,
+along their guides on the trunk layers, and then the other nets around them
+(runs trunk-1 and trunk-2).
 
 At the top the banks hang on a trunk of our own. It runs from a root buffer
 under the pin through a spine buffer to a centre buffer midway between the
 north and south pairs of bank rows, and branches as an H to a buffer beside
-each pair of bank pins, so every bank is the same wire and the same buffers
-from the pin. The trunk stands in the middle of the gap between two M7 supply
+each bank pin, across the bank's halo, so every bank is the same wire and the
+same buffers from the pin. A single buffer on the centre line for each pair
+of pins made a net that the global router took for a leaf (a bank's clock
+pin is a register clock pin in its timing model), and it ran along M4 (run
+trunk-2). The trunk stands in the middle of the gap between two M7 supply
 pairs nearest the spine's centre line. The hub hangs on the centre buffer
 through a tap buffer, and below it the tree builder's tree reaches the hub's
 flops and clock gates.

@@ -100,7 +100,7 @@ puts "cts: [llength $chain] wire buffers removed, [llength $hub_roots] hub roots
 # trunk runs down the spine's centre line from a root under the pin to a
 # centre buffer midway between the north and the south pairs of rows, and
 # branches as an H: a north and a south buffer midway between their two
-# rows, and a row buffer beside each pair of pins. Every bank is then the
+# rows, and a buffer beside each bank pin. Every bank is then the
 # same length of wire and the same number of buffers from the pin.
 set west_edges {}
 set east_edges {}
