@@ -80,13 +80,20 @@ TOP_CLOCK_SLEW_TARGET := 45
 TOP_CLOCK_SPLIT_DIAMETER := 40
 TOP_CLOCK_SPLIT_BUFFER := BUFx8_ASAP7_75t_L
 # The routed bank's clock arrival at its flops (mean, min, max in ps), late
-# at aged SS and early at FF, from the bank's tree report of the database
-# that wrote build/bank/views (reports/eco_slew_tree.txt). Its views carry clock
-# tree paths well short of the arrivals that the bank's own timing gives
-# (SS views of the first routed bank: 158 to 281 ps, against 277 to 336), so
-# the hub is balanced to these figures instead.
+# at aged SS and early at FF. Its views carry clock tree paths well short of
+# the arrivals that the bank's own timing gives (SS views of the first routed
+# bank: 158 to 281 ps, against 277 to 336), so the hub is balanced to these
+# figures instead. With the routed bank's views they are read from the tree
+# report of the database that wrote those views; otherwise they are run
+# bank-9's.
+TOP_BANK_TREE := build/bank/reports/eco_slew_tree.txt
+ifeq ($(TOP_BANK_VIEWS),routed)
+TOP_BANK_INSERTION_SLOW := $(shell awk '$$1 == "slow" {print $$3, $$4, $$5}' $(TOP_BANK_TREE) 2>/dev/null)
+TOP_BANK_INSERTION_FAST := $(shell awk '$$1 == "fast" {print $$3, $$4, $$5}' $(TOP_BANK_TREE) 2>/dev/null)
+else
 TOP_BANK_INSERTION_SLOW := 298.9 268.7 326.3
 TOP_BANK_INSERTION_FAST := 142.5 128.3 158.0
+endif
 # One delay buffer adds about this many ps, late at aged SS, with its share
 # of the wire to its group. The chains also repeat that wire, and a BUFx2
 # drove its last 64 um to 79 ps on placement estimates, so they are BUFx4.
@@ -236,6 +243,7 @@ $(TOP_PLACE): $(TOP)/place.stamp
 TOP_CORNER_VIEWS = $(TOP_VIEWS)/smu_bank_SS.lib $(TOP_VIEWS)/smu_bank_FF.lib
 
 $(TOP)/cts.stamp: $(TOP_PLACE) FORCE
+	@test -n "$(TOP_BANK_INSERTION_SLOW)" -a -n "$(TOP_BANK_INSERTION_FAST)" || { echo "top: no bank insertion figures in $(TOP_BANK_TREE)"; exit 1; }
 	@$(STAMP) $@ flow/top/cts.tcl flow/common/hold_slow.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
 	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
 	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
