@@ -61,6 +61,31 @@ foreach net [$block getNets] {
 }
 puts "eco: $tree_rules nets routed without the tree builder's rule"
 
+# Trunk first
+# A changed trunk net, routed with the rest, stepped off its layers: bank-11's
+# route stage left 3 trunk wires and vias off M5 and M6, and its ECO rounds,
+# which move the macro gates' tap buffers on the trunk, left 47. As in the
+# route stage, the changed trunk nets are routed alone first, the other
+# changed nets' guides are cleared meanwhile, and a global route then gives
+# them guides again around the trunk.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_touched {}
+dict for {name net} $touched {
+  if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
+    lappend trunk_touched $name
+  }
+}
+puts "eco: [llength $trunk_touched] changed trunk nets routed first"
+if {[llength $trunk_touched]} {
+  dict for {name net} $touched {
+    if {[$net getNonDefaultRule] ne $trunk_rule} {
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $reports/${report_prefix}_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  global_route -congestion_report_file $reports/${report_prefix}_congestion_trunk.rpt
+}
+
 # Detailed route
 # The router can stop on a pin that has lost its access point to the wires
 # of nets that the ECO left alone (DRT-1231). The wires of every net on that
