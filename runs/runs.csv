@@ -35,3 +35,4 @@ top-18-signoff,2026-12-25,kaolin_smu,sign-off (recorded),0.0067,0.0,0.0124,0,0,5
 bank-10,2026-12-25,smu_bank,route (ECO stopped),-0.0049,-0.0103,0.0075,0,0,6215,30832,chains by clock gate; hold repaired with fresh clock derates at FF and a slow-corner session; 1884 hold buffers against 5141; ECO rounds stopped on DRT-1231 at scan inputs (514 markers); not signed off
 trunk-1,2026-12-25,smu_bank,detailed route (scratch sessions on bank-9's tree),,,,,0,,,trunk nets routed alone first then every net: 9 trunk wires and vias off M5 and M6 against 48; router layers set to M5 and M6 stopped on DRT-0255
 trunk-2,2026-12-25,kaolin_smu,detailed route of the trunk alone (scratch sessions on top-18),,,,,0,,,trunk routed alone: 31 off M6 and M7 (row nets without the rule unrouted); 199 with the rule on the row nets (router took them for leaves on M4); 33 with a buffer beside each bank pin
+bank-11,2026-12-25,smu_bank,sign-off (recorded),0.0059,0.0,0.0084,0,0,3914,30884,SIGNOFF PASS 28 checks; chains by clock gate and hold on each corner's derates (1884 hold buffers against 5141); trunk routed first (3 off M5-M6 after route; 43 after the ECO moves the macro tap buffers); ECO route without the tree builder's spacing rule
