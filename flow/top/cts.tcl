@@ -507,18 +507,28 @@ proc trunk_nets {root_net} {
   return $trunk
 }
 
-# Trunk rule
-# Trunk nets get double spacing on M6 and M7, and the route stage keeps them
-# there. Double width is left out because M4 to M7 allow rectangles only, and
-# wide wires left RECTONLY markers at their vias in the bank.
+# Trunk rules
+# The bank trunk's own nets (clkbuf_trunk_*) get double spacing on M6 and M7.
+# Double width is left out because M4 to M7 allow rectangles only, and wide
+# wires left RECTONLY markers at their vias in the bank. The hub's trunk
+# nets, down to its delay chains, get a rule of normal spacing, which only
+# marks them for the route stage: with double spacing on all 599 trunk nets
+# the global router of top-20 did not end its overflow passes, and with it
+# on the 16 bank trunk nets alone it ended without overflow after 4.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
+create_ndr -name clock_trunk_hub -spacing {M6:M7 *1}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set hub_trunk_rule [$block findNonDefaultRule clock_trunk_hub]
 set trunk {}
 foreach clock {clk_core pclk} {
   lappend trunk {*}[trunk_nets [[$block findBTerm $clock] getNet]]
 }
 foreach net $trunk {
-  $net setNonDefaultRule $trunk_rule
+  if {[string match clkbuf_trunk_* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+  } else {
+    $net setNonDefaultRule $hub_trunk_rule
+  }
 }
 puts "cts: [llength $trunk] trunk nets"
 

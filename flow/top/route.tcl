@@ -138,9 +138,10 @@ if {[check_antennas -report_file $reports/route_antennas_global.txt]} {
 # (156 of the 264 trunk wires and vias off M6 and M7 in top-18). The trunk
 # nets are routed alone first, along their guides on the clock layers, and
 # the other nets then route around them, as in the bank.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
+# The trunk nets carry one of the tree stage's two trunk rules.
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getNonDefaultRule] ne $trunk_rule} {
+  set rule [$net getNonDefaultRule]
+  if {![$net isSpecial] && ($rule eq "NULL" || ![string match clock_trunk* [$rule getName]])} {
     $net clearGuides
   }
 }
