@@ -48,11 +48,13 @@ Liberty models that passes through a macro is therefore an estimate.
 
 The Liberty models leave out the long-life derates, because
 ``write_timing_model`` drops them. Read with the grade's cell derates, as the
-unit's own constraints apply them, a bank model's clock-to-output arcs match
-flat timing of the routed bank within 0.2 ps, but its input setup and hold
-checks are optimistic by up to 69 ps and 43 ps at aged SS and 20 ps and 12 ps at
-FF (``make views-checks``). Until the models carry the grade, time paths into
-the unit's ports against flat timing, or keep that much margin on them.
+unit's own constraints apply them, the clock-to-output arcs of bank-9's model
+matched flat timing of that bank within 0.2 ps. The input setup and hold
+checks are not derated that way, and bank-11's model, read raw, is optimistic
+on them by up to 67 ps and 41 ps at aged SS and 19 ps and 11 ps at FF against
+flat timing of the routed bank (``make check-views-liberty``). Until the
+models carry the grade, time paths into the unit's ports against flat timing,
+or keep that much margin on them.
 
 Clocks and port timing
 ----------------------

@@ -720,10 +720,8 @@ clock cells' late derate to 1.05 for each hold repair, which gives the fast
 corner exactly its sign-off view, and the tree stage ends with a session of
 the slow corner alone that repairs its hold with the aged derates. With the
 aged derates at both corners, bank-9 carried 5,141 hold buffers. With this
-and the chains ordered by clock gate, bank-10 carried about 1,900 after
-routing and 3,200 fewer cells. Its ECO rounds did not finish, so the
-figures of the signed-off levels (bank-9 and top-18) still come from the
-earlier repair. The top's flow has the same change, not yet run.
+and the chains ordered by clock gate, bank-11 carries 1,884 and 30,884 cells
+in all, 3,150 fewer, and signs off with hold +8.4 ps at FF (run bank-11).
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
