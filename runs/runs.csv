@@ -36,3 +36,5 @@ bank-10,2026-12-25,smu_bank,route (ECO stopped),-0.0049,-0.0103,0.0075,0,0,6215,
 trunk-1,2026-12-25,smu_bank,detailed route (scratch sessions on bank-9's tree),,,,,0,,,trunk nets routed alone first then every net: 9 trunk wires and vias off M5 and M6 against 48; router layers set to M5 and M6 stopped on DRT-0255
 trunk-2,2026-12-25,kaolin_smu,detailed route of the trunk alone (scratch sessions on top-18),,,,,0,,,trunk routed alone: 31 off M6 and M7 (row nets without the rule unrouted); 199 with the rule on the row nets (router took them for leaves on M4); 33 with a buffer beside each bank pin
 bank-11,2026-12-25,smu_bank,sign-off (recorded),0.0059,0.0,0.0084,0,0,3914,30884,SIGNOFF PASS 28 checks; chains by clock gate and hold on each corner's derates (1884 hold buffers against 5141); trunk routed first (3 off M5-M6 after route; 43 after the ECO moves the macro tap buffers); ECO route without the tree builder's spacing rule
+top-20-first,2026-12-25,kaolin_smu,global route (stopped),,,,,,,,double spacing on all 599 trunk nets: the global router ran its 50 overflow passes and began dropping the rule net by net; stopped
+top-20,2026-12-25,kaolin_smu,ECO round two,0.0090,0.0,-0.0175,,2,,39631,against bank-11; hub flops 33 ps after the banks' on the routed layout: skew 121.6 ps insertion 629.2 ps hold -17.5 ps at aged SS; 756 hold buffers; trunk 108 off M6-M7 after route

@@ -10,64 +10,77 @@ delays 1.134 times late at SS).
 
 ![routed top](runs/top-18.png)
 
-The routed top (run top-18): the eight banks in two columns, the west column
+The routed top of run top-18: the eight banks in two columns, the west column
 mirrored so that every bank's pin edge faces the 40 um spine, which holds the
 top logic, and the pipeline pins on the west edge, with their buffers and
-repeaters in the strip's rows beside them. The routed bank, with its
-eight macros as two mirrored pairs on the east, is in `runs/bank-8.png`.
+repeaters in the strip's rows beside them. The routed bank of run bank-11,
+with its eight macros as two mirrored pairs on the east, is in
+`runs/bank-11.png`.
 
 ## Status
 
-Both levels give SIGNOFF PASS on their routed layouts, each in its own run
-of the separate stages. The bank, `smu_bank`, passed in run bank-8 (commit
-acef2bc) and again from a clean build folder in run bank-9 (commit 43c32c6),
-with the same figures. The top, `kaolin_smu`, passed in run top-18 (layout
-from commit 193f782, against bank-9's views): 30 checks, DRC, LVS, routing,
-clocks, IR and timing at every corner among them (setup +6.7 ps at aged SS,
-hold +12.4 ps). Flat timing across the hierarchy, the clock-pin slew at every
-corner and mode, the summed IR drop, scan shift and the floorplan targets pass
-on the final layouts of both levels. The trunk-layer check fails at both
-levels, and one clean `make signoff` of both levels from an empty build
-folder has not been run yet. RTL
-freeze is declared below. The figures come from the runs in `runs/` (table
-`runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the sign-off's
-function checks, at the commits named. The specification is in
-`doc/interface.rst` (ports, registers, outcomes) and `doc/plan.rst`
-(floorplan, clocks, budgets), the review findings in
-`doc/design_review.rst`, and the models in `doc/models.rst`.
+The bank is signed off; the top, rebuilt against it, is not.
+
+- `smu_bank`: SIGNOFF PASS in run bank-11 (route stage at commit 7798ced,
+  ECO rounds at ff78e9e, figures recorded in `runs/signoff.csv` at 5989900),
+  28 checks, DRC and LVS among them: setup +5.9 ps at aged SS, hold +8.4 ps
+  at FF, power 12.9 mW. Its own checks pass (clock-pin slew, scan shift,
+  SLVT share, floorplan) except the trunk layers (43 wires and vias off M5
+  and M6). The same flow, run again from an empty build folder in a clean
+  checkout (the release run, see below), gave the same bank and SIGNOFF PASS
+  against these recorded figures.
+- `kaolin_smu`: run top-20, rebuilt from synthesis against bank-11 (commit
+  a42366e from the tree stage), is not signed off. After its ECO rounds it
+  reads setup +9.0 ps at aged SS, but hold -17.5 ps at aged SS, skew across
+  the hierarchy 121.6 ps (limit 100) and insertion 629.2 ps (limit 595),
+  because the hub's flops are clocked 33 ps after the banks' on the routed
+  layout (run top-20). The last top that signed off is top-18 (SIGNOFF PASS,
+  30 checks, layout from commit 193f782), built against the earlier bank-9
+  and its views, with every own check passing except the trunk layers; it
+  does not match the bank that the flow now builds.
+- One `make signoff` from a clean checkout and an empty build folder (the
+  release run) was started; its bank reproduced bank-11 and its top repeats
+  top-20 step for step. Its record is not written yet.
+
+The figures come from the runs in `runs/` (table `runs/runs.csv`, sign-off
+figures in `runs/signoff.csv`) and the sign-off's function checks, at the
+commits named. The specification is in `doc/interface.rst` (ports,
+registers, outcomes) and `doc/plan.rst` (floorplan, clocks, budgets), the
+review findings in `doc/design_review.rst`, and the models in
+`doc/models.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 27 checks, DRC and LVS included | bank-8, acef2bc |
-| bank setup at aged SS, hold at FF | 0 ps | +5.4 ps, +12.7 ps (extracted, 5% OCV) | bank-8, acef2bc |
-| bank clock-pin slew, every corner and mode | 60 ps | 49.8 ps at aged SS, 36.5 ps at TT | `check-clock-slew-bank` on bank-8 |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-8, acef2bc |
-| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 299 ps mean (269 to 326), macros 52 ps ahead; sign-off skew 51 ps | bank-8, acef2bc |
-| bank IR drop | 0.5% share of 2.5% | 0.36% (2.28 mV) | bank-8, acef2bc |
-| bank power at aged SS, sustained workload | | 12.9 mW (10.3 mW in the macros) | bank-8, acef2bc |
-| bank trunk on M5 and M6 | every segment | 16 steps of 0.12 to 0.22 um on M4 (open) | `check-trunk-bank` on bank-8 |
+| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | bank-11, ff78e9e |
+| bank setup at aged SS, hold at FF | 0 ps | +5.9 ps, +8.4 ps (extracted, 5% OCV) | bank-11, ff78e9e |
+| bank hold buffers, cells | | 1,884 and 30,884 (bank-9: 5,141 and 34,038) | bank-11, ff78e9e |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.2 ps at aged SS, 40.4 ps at TT, 39.7 ps at FF | `check-clock-slew-bank` on bank-11 |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-11, ff78e9e |
+| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 300 ps mean (267 to 334), macros 45 ps ahead | bank-11, ff78e9e |
+| bank IR drop | 0.5% share of 2.5% | 0.30% (1.92 mV) | bank-11, ff78e9e |
+| bank power at aged SS, sustained workload | | 12.9 mW | bank-11, ff78e9e |
+| bank trunk on M5 and M6 | every segment | 43 wires and vias off them on 5 of 29 trunk nets (3 after the route stage) (open) | `check-trunk-bank` on bank-11 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 76.0 ps, 576.9 ps (FF: 37.4 ps, 322.9 ps) | `check-flat-timing` on top-18 and bank-9 |
-| flat timing across the hierarchy | setup at aged SS, hold at FF | 0.0 ps, +12.4 ps (hold at aged SS +10.6 ps) | `check-flat-timing` on top-18 and bank-9 |
-| top global route | no overflow | 0 overflow, 26% of M2 to M7 used | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, DRC and LVS included | top-18, 193f782 |
-| top detailed route | 0 markers | 0 | top-18, 193f782 |
-| top setup at aged SS, hold | 0 ps | +6.7 ps, +12.4 ps (extracted, 5% OCV) | top-18, 193f782 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, against bank-9 (top-18); top-20 against bank-11 not signed off | top-18, 193f782; top-20, a42366e |
+| top setup at aged SS, hold | 0 ps | top-18: +6.7 ps, +12.4 ps; top-20 after its ECO rounds: +9.0 ps, -17.5 ps at aged SS (open) | top-18, top-20 |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | top-18 with bank-9: 76.0 ps, 576.9 ps; top-20 with bank-11 (tree report): 121.6 ps, 629.2 ps (open) | `check-flat-timing` on top-18; top-20 |
+| flat timing across the hierarchy | setup at aged SS, hold at FF | top-18 with bank-9: 0.0 ps, +12.4 ps | `check-flat-timing` on top-18 and bank-9 |
+| top global route | no overflow | 0 overflow, 28% of M2 to M7 used | top-20, a42366e |
+| top detailed route | 0 markers | top-18: 0; top-20: 2 after its ECO rounds | top-18, top-20 |
 | top power at aged SS, sustained workload | | 115.1 mW, the eight banks included | top-18, 193f782 |
 | top clock-pin slew, every corner and mode | 60 ps | 56.4 ps at aged SS, 51.8 ps at TT, 50.7 ps at FF | `check-clock-slew-top` on top-18 |
-| top data slew | 120 ps | met (sign-off electrical) | top-18, 193f782 |
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.5 um (top-17: 80.1 um) | `check-top-floorplan` on top-18 |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-18, 193f782 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-18 and bank-9 |
-| top trunk on M6 and M7 | every segment | 264 wires and vias off them on 62 of 499 trunk nets (open) | `check-trunk-top` on top-18 |
+| top trunk on M6 and M7 | every segment | top-20: 108 wires and vias off them after the route stage (top-18: 264 on 62 of 499 nets) (open) | `check_trunk_layers` on top-20's route database |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
-| bank starting utilization | 53% | 53.1% | bank-3, 1bd45c8 |
-| SLVT share | at most 32% | bank 0.26%, top 0.49%, both routed | `check-slvt-bank` on bank-8, `check-slvt-top` on top-18 |
-| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank`, `check-scan-top` on the routed top of top-18 |
+| bank starting utilization | 53% | 52.6% | `bank-check-floorplan` on bank-11 |
+| SLVT share | at most 32% | bank 0.26%, top 0.49% (top-18), both routed | `check-slvt-bank` on bank-11, `check-slvt-top` on top-18 |
+| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank` on bank-11, `check-scan-top` on top-18 |
 | mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 30 and 19 at --seed 2; 29 and 20 at --seed 3 | sign-off mutants, acef2bc and ab52e15 |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | sign-off mutants, 4ff07fb and later |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
@@ -92,39 +105,43 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Trunk layers: the top's trunk leaves M6 and M7 in 264 wires and vias on 62
-  of its 499 trunk nets, mostly short steps of the spine row trunks between
-  group buffers a few um apart (run top-18), and the bank's in 16 short steps
-  on M4 (run bank-8). The detailed router has no layer bound for one net.
-  Limiting the router's layers to M5 and M6 for a second pass over the bank's
-  trunk nets left their M1 pins unreachable (DRT-0255). Routing the trunk
-  nets alone before the other nets left 9 wires and vias off M5 and M6 on the
-  bank's 26 trunk nets and no marker (run trunk-1). The bank's route stage now
-  does that, which has not run in a full build yet.
+- Top clock tree and hold (top-20): on the routed layout the hub's flops are
+  clocked 30 ps later than the tree stage estimated and 33 ps after the banks'
+  flops, so skew across the hierarchy reads 121.6 ps (limit 100), insertion
+  629.2 ps (limit 595), and hold at aged SS -17.5 ps, from the banks' response
+  outputs into the collectors and inside the ingress queues. The hub carries
+  590 delay buffers (499 in top-17), since the bank pins now arrive 13 ps later
+  behind their own buffers, and its trunk nets lost their double spacing to let
+  the global route end. The ECO rounds repair hold on the fast corner's view
+  only, and the slow-corner hold session estimates clock wires at the
+  platform's resistance. Next: double spacing back on the hub's long trunk
+  nets, delay chains set from the routed arrival, the slow corner's hold in
+  the ECO rounds (run top-20).
+- Trunk layers: at the top, top-20 leaves 108 wires and vias off M6 and M7
+  after its route stage (top-18: 264), most on the hub's delay-chain nets,
+  which the route of the other nets moved after the trunk had routed alone
+  with no marker. In the bank, the route stage, which routes the trunk first,
+  leaves 3 off M5 and M6, but the ECO's first round moves the macro gates'
+  tap buffers on the trunk and reroutes five trunk nets among wires already on
+  M5 and M6, which leaves 43 (run bank-11). Moving those buffers in the tree
+  stage would avoid it. The detailed router has no layer bound for one net,
+  and limiting its layers to the trunk's cannot reach the M1 pins (DRT-0255,
+  run trunk-1).
 - Hand-off timing views: `write_timing_model` leaves out the long-life
-  grade's derates, so the bank's views are optimistic against flat timing of
-  the routed bank on their setup and hold checks, by up to 69 ps at aged SS
-  and 20 ps at FF (`make views-checks`, which fails on it). The top's grade
-  derates the bank's clock-to-output arcs, which then match within 0.2 ps.
-  Flat timing of the whole design passes, so the layouts stand. The top's
-  worst setup path, from `u_bank0`, reads +6.7 ps at sign-off and 0.0 ps flat.
+  grade's derates, so bank-11's views are optimistic against flat timing of
+  the routed bank on their setup and hold checks, by up to 67 ps and 41 ps at
+  aged SS and 19 ps and 11 ps at FF (`make check-views-liberty`, which fails
+  on it). The top's grade derates the bank's clock-to-output arcs. Flat
+  timing of the whole design is the check of the ports; it passed for top-18
+  with bank-9 and has not run for top-20.
 - Mutant survivors of other draws: three of the top's (a bank response slot
   and a stage-E valid held through reset, a pipeline's bank counter
   incremented during reset) are proved equivalent to the design under the
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- Hold repair: the flow now repairs hold on the fast corner's sign-off view
-  (fresh clock derates) and the slow corner's in a session of its own, and
-  orders the bank's chains by clock gate. On the bank this took the hold
-  buffers from 5,141 to about 1,900 and the cells after routing from 33,995 to
-  30,832 (run bank-10), but its ECO rounds stopped on scan inputs without an
-  access point (DRT-1231) and left 514 markers. So the committed bank flow
-  does not reach a clean layout yet, and the signed-off bank is bank-9, built
-  with the earlier repair (commit 43c32c6). The top's flow has the same hold
-  change and has not run with it.
-- No clean `make signoff` from an empty build folder has been run since these
-  changes, and the top has not been rebuilt against a new bank.
+- The release run (`make signoff` and `make views` from a clean checkout and
+  an empty build folder) has no record yet, and release 1.0 is not made.
 
 ## Build and test
 
