@@ -13,8 +13,8 @@ that the repository uses for it. That is one of the following:
 - A run of the bank or top testbench, given by its ``+test=`` name. The
   sign-off's bench check runs each of them on the RTL, and its gatesim check
   runs each on the synthesized and the final netlist.
-- A check of the sign-off, in the runs that gave SIGNOFF PASS (bank-8 and
-  bank-9 for the bank, top-18 for the top).
+- A check of the sign-off, in the runs that gave SIGNOFF PASS (bank-8,
+  bank-9 and bank-11 for the bank, top-18 for the top).
 - One of the project's own checks, by its make target, on those layouts.
 - One of the two Murphi models of ``make model``, whose results are given in
   Reference model and Murphi models, section Results.
