@@ -8,14 +8,15 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-18.png)
+![routed top](runs/top-20.png)
 
-The routed top of run top-18: the eight banks in two columns, the west column
-mirrored so that every bank's pin edge faces the 40 um spine, which holds the
-top logic, and the pipeline pins on the west edge, with their buffers and
-repeaters in the strip's rows beside them. The routed bank of run bank-11,
-with its eight macros as two mirrored pairs on the east, is in
-`runs/bank-11.png`.
+The routed top of run top-20 (not signed off, see Status): the eight banks in
+two columns, the west column mirrored so that every bank's pin edge faces the
+40 um spine, which holds the top logic and the clock trunk, and the pipeline
+pins on the west edge, with their buffers and repeaters in the strip's rows
+beside them. The last signed-off top, top-18, is in `runs/top-18.png`. The
+routed bank of run bank-11, with its eight macros as two mirrored pairs on
+the east, is in `runs/bank-11.png`.
 
 ## Status
 
