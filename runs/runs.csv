@@ -38,3 +38,4 @@ trunk-2,2026-12-25,kaolin_smu,detailed route of the trunk alone (scratch session
 bank-11,2026-12-25,smu_bank,sign-off (recorded),0.0059,0.0,0.0084,0,0,3914,30884,SIGNOFF PASS 28 checks; chains by clock gate and hold on each corner's derates (1884 hold buffers against 5141); trunk routed first (3 off M5-M6 after route; 43 after the ECO moves the macro tap buffers); ECO route without the tree builder's spacing rule
 top-20-first,2026-12-25,kaolin_smu,global route (stopped),,,,,,,,double spacing on all 599 trunk nets: the global router ran its 50 overflow passes and began dropping the rule net by net; stopped
 top-20,2026-12-25,kaolin_smu,ECO round two,0.0090,0.0,-0.0175,,2,,39631,against bank-11; hub flops 33 ps after the banks' on the routed layout: skew 121.6 ps insertion 629.2 ps hold -17.5 ps at aged SS; 756 hold buffers; trunk 108 off M6-M7 after route
+hub-1,2026-12-25,kaolin_smu,ECO route (scratch session on top-20),-0.0253,-0.0553,-0.0145,,91,,39603,207 hub delay buffers removed by routed lateness: insertion 629.2 to 587.2 ps; skew 121.6 to 100.2 ps; hub spread 79 to 100 ps; not a clean layout

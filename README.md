@@ -115,9 +115,12 @@ the floorplan of top-13, which places the bank at that size.
   behind their own buffers, and its trunk nets lost their double spacing to let
   the global route end. The ECO rounds repair hold on the fast corner's view
   only, and the slow-corner hold session estimates clock wires at the
-  platform's resistance. Next: double spacing back on the hub's long trunk
-  nets, delay chains set from the routed arrival, the slow corner's hold in
-  the ECO rounds (run top-20).
+  platform's resistance. A scratch session that shortened each hub group's
+  delay chain by its routed lateness (207 buffers) brought insertion to
+  587.2 ps and skew to 100.2 ps, but left setup -25.3 ps and 91 markers (run
+  hub-1). Next: the hub's delay chains set in the tree stage against the
+  routed arrival, with a finer step; double spacing back on the hub's long
+  trunk nets; the slow corner's hold in the ECO rounds (runs top-20, hub-1).
 - Trunk layers: at the top, top-20 leaves 108 wires and vias off M6 and M7
   after its route stage (top-18: 264), most on the hub's delay-chain nets,
   which the route of the other nets moved after the trunk had routed alone
