@@ -86,6 +86,25 @@ the top it read setup -70.4 ps after its repair; the route stage's own
 figures (-17.2 ps at global route, +20.6 ps after repair) show that this was
 the session's estimate, not the layout. Both are listed as open.
 
+Sign-off
+--------
+
+Top-20 itself was not signed off in ``build/``. The release run (record
+``runs/clean-1.rst``) built the same layout byte for byte (the same DEF and
+netlist) from an empty build folder, and its sign-off of the top failed on:
+
+- hold at aged SS in both modes, -17.5 ps from ``u_bank3/rsp0_data[19]`` to
+  ``gen_pipe[0].u_collector.gen_buffer[3].u_buffer.entries[27]_reg/D``, 21 of
+  16,019 endpoints;
+- data slew at aged SS, 6 pins over 120 ps (worst ``place37436/A``,
+  129.1 ps);
+- one short on M5 and M6 between ``net41907`` and the obstruction of
+  ``u_bank4`` at (135.76, 111.77) um (the ECO rounds ended with 2 markers),
+  which the LVS check also reports.
+
+Clocks, IR, power, placement, macros, the power grid, crossings, constraints
+and the function checks passed.
+
 Trunk layers
 ------------
 
