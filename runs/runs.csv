@@ -39,3 +39,4 @@ bank-11,2026-12-25,smu_bank,sign-off (recorded),0.0059,0.0,0.0084,0,0,3914,30884
 top-20-first,2026-12-25,kaolin_smu,global route (stopped),,,,,,,,double spacing on all 599 trunk nets: the global router ran its 50 overflow passes and began dropping the rule net by net; stopped
 top-20,2026-12-25,kaolin_smu,ECO round two,0.0090,0.0,-0.0175,,2,,39631,against bank-11; hub flops 33 ps after the banks' on the routed layout: skew 121.6 ps insertion 629.2 ps hold -17.5 ps at aged SS; 756 hold buffers; trunk 108 off M6-M7 after route
 hub-1,2026-12-25,kaolin_smu,ECO route (scratch session on top-20),-0.0253,-0.0553,-0.0145,,91,,39603,207 hub delay buffers removed by routed lateness: insertion 629.2 to 587.2 ps; skew 121.6 to 100.2 ps; hub spread 79 to 100 ps; not a clean layout
+clean-1,2026-12-25,both,make signoff from an empty build folder,0.0090,0.0,-0.0175,0,1,5128,,bank SIGNOFF PASS (= bank-11); top SIGNOFF FAIL (= top-20: hold -17.5 ps at aged SS; 6 slew pins; one short); own checks fail: trunk both levels; top clock slew SS 67.0 ps; flat SS skew 126.8 insertion 629.2 setup -6.7 hold -29.9

@@ -39,9 +39,15 @@ The bank is signed off; the top, rebuilt against it, is not.
   30 checks, layout from commit 193f782), built against the earlier bank-9
   and its views, with every own check passing except the trunk layers; it
   does not match the bank that the flow now builds.
-- One `make signoff` from a clean checkout and an empty build folder (the
-  release run) was started; its bank reproduced bank-11 and its top repeats
-  top-20 step for step. Its record is not written yet.
+- One `make signoff` from a clean checkout and an empty build folder (run
+  clean-1, cores 8 to 14, checkout moved forward before each stage that the
+  move changed) rebuilt bank-11 and top-20 byte for byte: bank SIGNOFF PASS,
+  top SIGNOFF FAIL (hold at aged SS, 6 slew pins, one short). Its own checks
+  pass for scan shift, four-state reset, SLVT share, floorplan targets and
+  summed IR drop at both levels and the bank's clock-pin slew, and fail for
+  the trunk layers at both levels, the top's clock-pin slew at aged SS (split
+  buffers, up to 67.0 ps) and flat timing at aged SS (skew 126.8 ps, insertion
+  629.2 ps, setup -6.7 ps, hold -29.9 ps).
 
 The figures come from the runs in `runs/` (table `runs/runs.csv`, sign-off
 figures in `runs/signoff.csv`) and the sign-off's function checks, at the
@@ -144,8 +150,8 @@ the floorplan of top-13, which places the bank at that size.
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- The release run (`make signoff` and `make views` from a clean checkout and
-  an empty build folder) has no record yet, and release 1.0 is not made.
+- Release 1.0 is not made: the top is not signed off, and `make views` of
+  the clean run had not finished when its record was written.
 
 ## Build and test
 
