@@ -23,7 +23,7 @@ top-13,2026-12-24,kaolin_smu,detailed route (stopped),0.003,0.0,0.011,0,,5086,,b
 top-14,2026-12-24,kaolin_smu,detailed route (stopped),-0.0419,-0.4078,0.0015,0,13,5090,,tree without the builder's delays; skew 66.9 ps insertion 553.6 ps (tree report); 13 markers at the west banks' pin edges; 427 slew misses; no sign-off run
 top-15,2026-12-24,kaolin_smu,route,-0.0308,-0.3134,0.0037,0,6,,,signed-off bank's views; route repair at 20 ps and 20% slew margin; 151 slew misses after extraction; 6 shorts on one net at u_bank4's pin edge
 top-15-eco,2026-12-24,kaolin_smu,ECO (two rounds),0.0060,0.0,0.0036,0,1,,37497,markers' nets routed again; 20 slew misses left (hub clock pins 121-127 ps); 1 M2 spacing marker at u_bank2's pin edge
-top-15-signoff,2026-12-24,kaolin_smu,sign-off (recorded),0.0060,0.0,0.0053,0,1,5149,37497,25 checks pass incl. DRC and LVS; fails routing (1 marker), clock and data slew, IR 2.93%; flat timing passes at SS and FF
+top-15-signoff,2026-12-24,kaolin_smu,sign-off (recorded),0.0060,0.0,0.0053,0,1,5149,37497,"25 checks pass incl. DRC and LVS; fails routing (1 marker), clock and data slew, IR 2.93%; flat timing passes at SS and FF"
 top-16,2026-12-24,kaolin_smu,ECO (two rounds),0.0035,0.0,0.0008,0,0,,,M8/M9 a pair every 7.2 um (IR 1.29% on top-15's layout); tree split for slew; ECO upsizing; 5 clock pins over 60 ps (trunk branch rerouted by the ECO); no sign-off
 bank-9,2026-12-25,smu_bank,ECO and sign-off (rebuild),0.0054,0.0,0.0127,0,0,6443,34038,clean build folder on a new machine; the same sign-off figures as bank-8; SIGNOFF PASS (recorded again)
 top-17,2026-12-25,kaolin_smu,route,-0.0461,-0.6738,0.0004,0,6,,,tree with midway trunk buffers and a delay buffer in every group; skew 69.7 ps insertion 574.2 ps; 107 slew misses; 6 shorts of one net at u_bank2's pin edge
