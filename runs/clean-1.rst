@@ -65,6 +65,20 @@ Results
      - fail: skew 126.8 ps, insertion 629.2 ps, setup -6.7 ps (a bank output
        to ``scan_out[8]``), hold -29.9 ps (``u_bank3`` response data into a
        collector); the bank's own paths pass (setup +5.9 ps, hold +13.7 ps)
+   * - flat timing at FF
+     - pass: hold +0.3 ps (inside an ingress queue), skew 63.1 ps,
+       insertion 350.9 ps
+   * - ``make signoff`` as a whole
+     - 12 steps passed, 5 failed (top sign-off, trunk layers of both levels,
+       the top's clock-pin slew, flat timing)
+   * - ``make views``
+     - done: both hand-off folders (GDS, LEF, Liberty at SS, TT and FF,
+       netlist, SPEF, the SDC of each mode at aged SS), 15:14 UTC
+   * - ``make views-checks`` (run after, on cores 3)
+     - read-back of abstracts and netlist, and pin sides and order, pass;
+       the bank's Liberty against flat timing fails (up to 66.8 ps at SS and
+       19.1 ps at FF, the derates left out); ``check-views-gds`` (run on its
+       own after that stop) passes at both levels
 
 Flat timing reads the hold miss from the banks into the collectors 12 ps worse
 than sign-off, which times the banks by their views: that is the views'
@@ -74,8 +88,8 @@ Wall-clock time of each stage, from the logs' times: bank synthesis to the
 tree stage 6 minutes, bank route 41, bank ECO rounds 43, bank views 2, bank
 sign-off about 8; top synthesis to placement 6, top tree stage 11, top route
 69, top ECO rounds 66, top sign-off 42 (of which the DRC deck 41); the own
-checks up to flat timing about 15. The flat timing at FF and ``make views``
-were still running when this record was written, and are not recorded here.
+checks about 25, flat timing about 9 at each corner, ``make views`` about 5
+(it ended at 15:14 UTC, the run having started at 09:31).
 
 So the flow rebuilds a signed-off bank from committed files, and the top it
 builds against that bank is not signed off, for the causes given in run

@@ -150,8 +150,9 @@ the floorplan of top-13, which places the bank at that size.
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- Release 1.0 is not made: the top is not signed off, and `make views` of
-  the clean run had not finished when its record was written.
+- Release 1.0 is not made, because the top is not signed off. The clean run
+  built both hand-off folders (`make views`); their read-back, pin and GDS
+  checks pass, and the bank's Liberty check fails as above (run clean-1).
 
 ## Build and test
 
