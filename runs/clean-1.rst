@@ -74,7 +74,7 @@ Results
    * - ``make views``
      - done: both hand-off folders (GDS, LEF, Liberty at SS, TT and FF,
        netlist, SPEF, the SDC of each mode at aged SS), 15:14 UTC
-   * - ``make views-checks`` (run after, on cores 3)
+   * - ``make views-checks`` (run after, on core 3)
      - read-back of abstracts and netlist, and pin sides and order, pass;
        the bank's Liberty against flat timing fails (up to 66.8 ps at SS and
        19.1 ps at FF, the derates left out); ``check-views-gds`` (run on its
