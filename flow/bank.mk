@@ -247,15 +247,27 @@ bank-route-image: $(BANK_FINAL)
 	@$(call run,$(BANK_LOGS)/route_image.log,$(BANK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BANK_FINAL) IMAGE_FILE=$(BANK)/final.png IMAGE_RESOLUTION=$(BANK_IMAGE_RESOLUTION) $(OPENROAD) flow/common/layout_image.tcl)
 
 # Views of the routed bank for the top, one session a corner
+# write_timing_model leaves the long-life grade out, and the top derates only
+# delay arcs, so each view's setup and hold arcs are then taken from flat
+# timing of the routed bank at that corner's grade (flow/bank/graded_checks.py).
 BANK_ROUTED_VIEW_DIR := $(BANK)/views
+BANK_WRITTEN_VIEW_DIR := $(BANK)/views_written
 BANK_ROUTED_VIEWS := $(BANK_ROUTED_VIEW_DIR)/smu_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_ROUTED_VIEW_DIR)/smu_bank_$(corner).lib)
+BANK_STA = taskset -c $(FLOW_CPUS) sta -threads $(FLOW_THREADS) -no_init -exit
 bank-views: $(BANK_ROUTED_VIEWS)
 $(BANK_ROUTED_VIEW_DIR)/smu_bank.lef: $(BANK_ROUTED_VIEW_DIR)/smu_bank_SS.lib
 $(BANK)/views.stamp: $(BANK_FINAL) FORCE
-	@$(STAMP) $@ flow/common/views.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_FINAL) $(BANK)/final/smu_bank.spef
+	@$(STAMP) $@ flow/common/views.tcl scripts/views_bank_timing.tcl flow/bank/graded_checks.py $(BANK_KIT) $(BANK_TIMING) \
+	  $(BANK_FINAL) $(BANK)/final/smu_bank.spef $(BANK)/final/smu_bank.v
 $(BANK_ROUTED_VIEW_DIR)/smu_bank_%.lib: $(BANK)/views.stamp
-	@mkdir -p $(BANK_ROUTED_VIEW_DIR)
-	@$(call run,$(BANK_LOGS)/views_$*.log,$(BANK_ENV) SIGNOFF_CORNER=$* VIEW_CORNER=$* VIEW_DIR=$(BANK_ROUTED_VIEW_DIR) SPEF_FILE=$(BANK)/final/smu_bank.spef STAGE_INPUT=$(BANK_FINAL) $(OPENROAD) flow/common/views.tcl)
+	@mkdir -p $(BANK_ROUTED_VIEW_DIR) $(BANK_WRITTEN_VIEW_DIR)
+	@$(call run,$(BANK_LOGS)/views_$*.log,$(BANK_ENV) SIGNOFF_CORNER=$* VIEW_CORNER=$* VIEW_DIR=$(BANK_WRITTEN_VIEW_DIR) LEF_DIR=$(BANK_ROUTED_VIEW_DIR) \
+	  SPEF_FILE=$(BANK)/final/smu_bank.spef STAGE_INPUT=$(BANK_FINAL) $(OPENROAD) flow/common/views.tcl)
+	@$(call run,$(BANK_LOGS)/views_flat_$*.log,SIGNOFF_MODE=func SIGNOFF_CORNER=$* BANK_NETLIST=$(BANK)/final/smu_bank.v \
+	  BANK_SPEF=$(BANK)/final/smu_bank.spef BANK_SDC=$(BANK_SDC) FLAT_TABLE=$(BANK_WRITTEN_VIEW_DIR)/flat_$*.txt \
+	  $(BANK_STA) scripts/views_bank_timing.tcl)
+	@python3 flow/bank/graded_checks.py --liberty $(BANK_WRITTEN_VIEW_DIR)/smu_bank_$*.lib \
+	  --flat $(BANK_WRITTEN_VIEW_DIR)/flat_$*.txt --corner $* --out $@
 
 # Sign-off of the routed bank
 BANK_SIGNOFF_GROUPS ?= logic,timing,layout,decks

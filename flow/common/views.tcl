@@ -22,5 +22,6 @@ read_spef $::env(SPEF_FILE)
 
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_DIR)/$::env(DESIGN)_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN).lef
+  set lef_dir [expr {[info exists ::env(LEF_DIR)] ? $::env(LEF_DIR) : $::env(VIEW_DIR)}]
+  write_abstract_lef -bloat_occupied_layers $lef_dir/$::env(DESIGN).lef
 }
