@@ -100,6 +100,11 @@ endif
 # At 22 ps a buffer the hub's flops ended 19 ps after the banks' flops.
 TOP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 TOP_DELAY_STEP := 27
+# Routed drift of the hub's clock against the tree stage's placement
+# estimates, fitted on the routed top-20: the hub's flops come this many ps
+# later, less the second figure for each delay buffer on their path, and
+# the bank pins the third figure later (ps).
+TOP_HUB_DRIFT := 44.2 3.9 5.4
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 12
 
@@ -137,7 +142,7 @@ TOP_CTS_ENV = CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFF
   CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) \
   TRUNK_LAYER=$(TOP_TRUNK_LAYER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) CLOCK_SLEW_TARGET=$(TOP_CLOCK_SLEW_TARGET) \
   CLOCK_SPLIT_DIAMETER=$(TOP_CLOCK_SPLIT_DIAMETER) CLOCK_SPLIT_BUFFER=$(TOP_CLOCK_SPLIT_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP) \
-  BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
+  HUB_DRIFT="$(TOP_HUB_DRIFT)" BANK_INSERTION_SLOW="$(TOP_BANK_INSERTION_SLOW)" BANK_INSERTION_FAST="$(TOP_BANK_INSERTION_FAST)" \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 TOP_ROUTE_ENV = CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_ADJUSTMENT=$(TOP_CLOCK_ADJUSTMENT) \
   ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) FILL_CELLS="$(TOP_FILL_CELLS)" \
@@ -247,12 +252,12 @@ $(TOP)/cts.stamp: $(TOP_PLACE) FORCE
 	@$(STAMP) $@ flow/top/cts.tcl flow/common/hold_slow.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
 	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
 	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
-	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) builder=$(TOP_CTS_MAX_SLEW)/$(TOP_CTS_BUFFER_DISTANCE) split=$(TOP_CLOCK_SLEW_TARGET)/$(TOP_CLOCK_SPLIT_DIAMETER)/$(TOP_CLOCK_SPLIT_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) clock=$(TOP_CLOCK_LAYERS) \
+	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) builder=$(TOP_CTS_MAX_SLEW)/$(TOP_CTS_BUFFER_DISTANCE) split=$(TOP_CLOCK_SLEW_TARGET)/$(TOP_CLOCK_SPLIT_DIAMETER)/$(TOP_CLOCK_SPLIT_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) drift="$(TOP_HUB_DRIFT)" clock=$(TOP_CLOCK_LAYERS) \
 	  bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_SETUP_MARGIN)/$(TOP_HOLD_MARGIN)
 # Hold at SS is repaired last, in a session with that corner alone.
 $(TOP_CTS): $(TOP)/cts.stamp
 	@$(call run,$(TOP_LOGS)/cts.log,$(TOP_ENV) $(TOP_CTS_ENV) STAGE_INPUT=$(TOP_PLACE) STAGE_OUTPUT=$(TOP)/cts/kaolin_smu_tree.odb $(TOP_OPENROAD) flow/top/cts.tcl)
-	@$(call run,$(TOP_LOGS)/hold_slow.log,$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) STAGE_INPUT=$(TOP)/cts/kaolin_smu_tree.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/common/hold_slow.tcl)
+	@$(call run,$(TOP_LOGS)/hold_slow.log,$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TRUNK_LAYER=$(TOP_TRUNK_LAYER) STAGE_INPUT=$(TOP)/cts/kaolin_smu_tree.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/common/hold_slow.tcl)
 	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
@@ -265,15 +270,17 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 
 # ECO rounds on the routed top, on extracted parasitics. The first starts
 # from the route stage's database before fill, the second from the first's.
+# The first repairs hold at aged SS in a session of that corner alone, the
+# second at FF on fresh cells.
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
   fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
 TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
 TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
-	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS)
+	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS) hold=slow
 $(TOP_ECO): $(TOP)/eco.stamp
-	@$(call run,$(TOP_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(TOP)/routed/kaolin_smu.spef DRC_FILE=$(TOP)/reports/route_drc.rpt \
+	@$(call run,$(TOP_LOGS)/eco1.log,ECO_ROUND=1 ECO_HOLD_CORNER=slow SPEF_FILE=$(TOP)/routed/kaolin_smu.spef DRC_FILE=$(TOP)/reports/route_drc.rpt \
 	  STAGE_INPUT=$(TOP)/route/kaolin_smu.odb STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
 	@cat $(TOP)/reports/eco1.txt
 $(TOP)/eco2.stamp: $(TOP_ECO) FORCE

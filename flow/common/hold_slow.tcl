@@ -9,6 +9,11 @@ read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $rc_script
+# The top's clock wires are estimated at the trunk layer's resistance, as in
+# its tree and route stages.
+if {[info exists ::env(TRUNK_LAYER)]} {
+  set_wire_rc -clock -layer $::env(TRUNK_LAYER)
+}
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 

@@ -395,11 +395,39 @@ proc group_means {groups} {
 
 lassign [bank_insertion slow] bank_insertion
 set bank_pin_mean [mean [lmap iterm $bank_pins {get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise}]]
-set target [expr {$bank_pin_mean + $bank_insertion}]
 set step $::env(DELAY_STEP)
 set groups [hub_groups $hub_net]
 set means [group_means $groups]
-set shortfalls [lmap value [dict values $means] {expr {$target - $value}}]
+
+# Routed drift
+# On the routed top-20 the hub's flops were clocked 29.6 ps later than on
+# these placement estimates (mean; 15 to 61 ps), the bank pins 5.4 ps later.
+# Much of it lies in the leaf and builder nets, which route on the signal
+# layers but are estimated at the trunk layer's resistance, and a flop's
+# drift fell with the delay buffers on its path: 44.2 ps less 3.9 ps for
+# each (7.1 ps rms left). The target is the banks' flops on the routed
+# layout, so each group is set to the estimate that this drift takes there.
+lassign $::env(HUB_DRIFT) drift_base drift_per_buffer bank_pin_drift
+set target [expr {$bank_pin_mean + $bank_pin_drift + $bank_insertion}]
+set shortfalls [lmap value [dict values $means] {expr {$target - $drift_base - $value}}]
+
+# delay buffers on the path from the hub tap to a group's entry
+proc chain_count {entry hub_net} {
+  set count 0
+  set net [$entry getNet]
+  while {$net ne $hub_net} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match clkbuf_*_delay_* [$inst getName]]} {
+      incr count
+    }
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return $count
+}
 
 # Each of the builder's roots on the hub tap first gets the delay that all
 # groups below it share, less one buffer, so the chains that follow are
@@ -433,7 +461,7 @@ proc chain_locations {iterm count} {
 
 set root_shortfalls {}
 dict for {entry value} $means {
-  dict lappend root_shortfalls [root_of $entry $hub_net] [expr {$target - $value}]
+  dict lappend root_shortfalls [root_of $entry $hub_net] [expr {$target - $drift_base - $value}]
 }
 set inserted 0
 set shared 0
@@ -446,10 +474,15 @@ dict for {root values} $root_shortfalls {
   }
 }
 estimate_parasitics -placement
+# A group with n delay buffers is set to target - drift_base + n *
+# drift_per_buffer on the estimates, so each buffer added counts for
+# step - drift_per_buffer.
 foreach pass {1 2} {
   dict for {entry value} [group_means $groups] {
     set pin [get_pins "[[$entry getInst] getName]/[[$entry getMTerm] getName]"]
-    foreach location [chain_locations $entry [expr {max(0, int(round(($target - $value) / $step)))}]] {
+    set buffers [chain_count $entry $hub_net]
+    set count [expr {max(0, int(round(($target - $drift_base + $drift_per_buffer * $buffers - $value) / ($step - $drift_per_buffer))))}]
+    foreach location [chain_locations $entry $count] {
       insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $pin -buffer_name clkbuf_group_delay_$inserted -location $location
       incr inserted
     }
@@ -458,7 +491,8 @@ foreach pass {1 2} {
 }
 set means [dict values [group_means $groups]]
 set report [open $reports/cts_hub_delay.txt w]
-puts $report [format "target %.1f ps: bank pins %.1f ps and the bank's own %.1f ps" $target $bank_pin_mean $bank_insertion]
+puts $report [format "target %.1f ps routed: bank pins %.1f ps on the estimates, %.1f ps of routed drift, the bank's own %.1f ps" $target $bank_pin_mean $bank_pin_drift $bank_insertion]
+puts $report [format "routed drift of the hub's flops: %.1f ps less %.1f ps a delay buffer" $drift_base $drift_per_buffer]
 puts $report [format "groups %d, shortfall %.1f to %.1f ps before, group means %.1f to %.1f ps after" [dict size $groups] \
   [tcl::mathfunc::min {*}$shortfalls] [tcl::mathfunc::max {*}$shortfalls] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 puts $report "delay buffers $inserted, $shared of them shared by the groups below a root"

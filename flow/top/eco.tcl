@@ -4,7 +4,12 @@ source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
 source flow/common/reports.tcl
 source flow/common/hold.tcl
-read_top_repair_corners
+set slow_hold [expr {[info exists ::env(ECO_HOLD_CORNER)] && $::env(ECO_HOLD_CORNER) eq "slow"}]
+if {$slow_hold} {
+  read_top_slow_corners
+} else {
+  read_top_repair_corners
+}
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -175,9 +180,19 @@ puts "eco: [dict size $clock_upsized] clock drivers up one step: $clock_upsized"
 # extraction finds over. Setup repair keeps every buffer, so that it undoes
 # no slew repair, and hold is mended only where the ECO's own changes break
 # it, since the route stage repaired it to its margin.
+# A slow-corner round repairs hold on the aged derates of sign-off at SS,
+# which the tree stage's estimates leave short on the routed hub (top-20:
+# -17.5 ps at sign-off). Its fast corner is the slow one again.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_hold_fresh 0
+if {$slow_hold} {
+  repair_timing -hold -hold_margin 0 -verbose
+  set report [open $reports/eco${round}_before.txt a]
+  puts $report "round $round reads the slow corner's views under both corner names: its fast figures are the slow corner's"
+  close $report
+} else {
+  repair_hold_fresh 0
+}
 
 # Placement, wires, route, fill and final views
 # The tail is the bank's. It writes its clock report through
