@@ -76,11 +76,18 @@ check-views-pins-bad: $(VIEWS_BAD)/swap_pins.py
 
 # Bank Liberty against flat timing
 # One sta session for each corner with the grade of that corner, then the
-# comparison with that corner's Liberty. Flat timing without the grade's
-# derates gives every Liberty figure back within 3.2 ps, so a difference over
-# 5 ps is a view that misstates the bank at the grade.
+# comparison with that corner's Liberty. The view's setup and hold arcs are
+# taken from this same flat timing when the bank's views are written
+# (flow/bank/graded_checks.py), so for them the check shows that every port
+# and arc carried over. Its delay arcs are write_timing_model's, read with
+# the grade's late cell derate, as the top's constraints derate them; flat
+# timing of the same bank without the grade gives every figure of the
+# written view back within 3.2 ps, so a difference over 5 ps is a view that
+# misstates the bank at the grade.
 VIEWS_CORNERS ?= SS FF
 VIEWS_BOUND_PS ?= 5
+# Late cell derates of the long-life grade (constraints/long_life_grade.tcl)
+VIEWS_DELAY_DERATES := SS=1.134,TT=1.05,FF=1.05
 
 # $(1) corner, $(2) Liberty, $(3) folder of the logs
 views_liberty = mkdir -p $(3) && \
@@ -88,7 +95,8 @@ views_liberty = mkdir -p $(3) && \
   BANK_SDC=constraints/smu_bank.sdc FLAT_TABLE=$(3)/flat_$(1).txt \
   $(VIEWS_STA) scripts/views_bank_timing.tcl > $(3)/flat_$(1).log 2>&1 \
   || { grep -E '^(views_bank_timing|Error)' $(3)/flat_$(1).log; exit 1; }; \
-  python3 scripts/views_liberty_compare.py --liberty $(2) --flat $(3)/flat_$(1).txt --corner $(1) --bound $(VIEWS_BOUND_PS)
+  python3 scripts/views_liberty_compare.py --liberty $(2) --flat $(3)/flat_$(1).txt --corner $(1) --bound $(VIEWS_BOUND_PS) \
+    --delay-derates $(VIEWS_DELAY_DERATES)
 
 check-views-liberty:
 	@mkdir -p $(VIEWS_CHECKS)

@@ -136,13 +136,19 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--supplies", nargs="*", default=["VDD", "VSS"])
     parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, ps")
+    parser.add_argument("--delay-derates", required=True,
+                        help="late cell derate that the reader applies to the view's delay arcs, by corner: SS=1.134,FF=1.05")
     options = parser.parse_args()
 
+    derates = dict(item.split("=") for item in options.delay_derates.split(","))
+    if options.corner not in derates:
+        raise ValueError(f"no delay derate for corner {options.corner} in {options.delay_derates}")
+    options.delay_derate = float(derates[options.corner])
     failures = []
     liberty_ports, liberty, others = liberty_figures(options.liberty, options.cell, options.clock, options.supplies)
     flat_ports, flat = flat_figures(options.flat)
     print(f"views_liberty {options.corner}: {options.liberty}: {len(liberty_ports)} ports, {len(liberty)} arcs; "
-          f"flat: {len(flat_ports)} ports, {len(flat)} figures")
+          f"flat: {len(flat_ports)} ports, {len(flat)} figures; clock-to-output read at a derate of {options.delay_derate:g}")
     if others:
         failures.append(f"{others} arcs in the Liberty are no {options.clock} setup, hold or clock-to-output arc")
 
@@ -170,7 +176,7 @@ def main():
         flat_value, load = flat[key]
         if kind == "clock_to_output":
             capacitance, loads, delays = liberty[key]
-            liberty_value = interpolate(loads, delays, capacitance + load)
+            liberty_value = interpolate(loads, delays, capacitance + load) * options.delay_derate
         else:
             liberty_value = liberty[key]
         differences[kind].append((liberty_value - flat_value, port, rise_fall, liberty_value, flat_value))
