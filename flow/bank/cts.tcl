@@ -132,11 +132,17 @@ estimate_parasitics -placement
 
 # Tap buffers
 # Hung straight on a trunk net up to 80 um away, the gates' clock pins saw
-# up to 85 ps of slew at aged SS. Each gate gets a buffer that stands at its
-# tap and drives the branch, so the trunk net carries one short stub.
-proc place_at {inst other} {
-  lassign [$other getLocation] x y
-  $inst setLocation $x $y
+# up to 85 ps of slew at aged SS. Each gate gets a buffer that drives the
+# branch. Standing at its tap, the buffer left 50 to 80 um of leaf wire on
+# the lower layers to the gate (77 ps of slew at aged SS), so it stands
+# halfway between the tap and the gate, which splits the wire in two. The
+# ECO did that move in bank-11 and rerouted 5 trunk nets among the routed
+# wires, 40 of its 43 trunk wires off M5 and M6; here the trunk route takes
+# the buffer where it stays.
+proc place_between {inst driver gate} {
+  lassign [$driver getLocation] x0 y0
+  lassign [$gate getLocation] x1 y1
+  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   $inst setPlacementStatus PLACED
 }
 
@@ -155,7 +161,7 @@ foreach {gate macro_pin} $macro_gates {
       set driver [$iterm getInst]
     }
   }
-  place_at $tap_buffer $driver
+  place_between $tap_buffer $driver $gate
   dict set tap_buffers $gate $tap_buffer
 }
 estimate_parasitics -placement
@@ -192,12 +198,13 @@ foreach pass {1 2 3} {
         set best_error $error
       }
     }
-    lappend choices $gate_clock $best
+    lappend choices $gate $best
   }
-  foreach {gate_clock tap} $choices {
+  foreach {gate tap} $choices {
+    set gate_clock [[dict get $tap_buffers $gate] findITerm A]
     $gate_clock disconnect
     $gate_clock connect [$tap getNet]
-    place_at [$gate_clock getInst] [$tap getInst]
+    place_between [$gate_clock getInst] [$tap getInst] $gate
   }
   estimate_parasitics -placement
 }

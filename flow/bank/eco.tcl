@@ -36,32 +36,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Round one: macro gate taps and port buffers
+# Round one: port buffers
 set moved {}
 if {$round == 1} {
-  # Macro gate taps
-  # The clock tree stage puts each macro gate's tap buffer at its trunk tap, so
-  # the branch to the gate, 50 to 80 um of leaf wire on the lower layers, gave
-  # up to 77 ps of slew at the gate at aged SS. Each tap buffer moves halfway
-  # to its gate, which splits the wire in two.
-  foreach inst [$block getInsts] {
-    if {![string match *u_tap_buffer* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] driver_x driver_y
-      }
-    }
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] gate_x gate_y
-      }
-    }
-    $inst setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
-    lappend moved $inst
-  }
-  puts "eco: [llength $moved] tap buffers moved"
+  # The clock tree stage places each macro gate's tap buffer halfway to its
+  # gate, before the trunk is routed.
 
   # Port buffers
   # Setup repair in the earlier stages moved some loads onto the input ports.
