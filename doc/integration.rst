@@ -46,15 +46,22 @@ a driving cell on the ports, so the chip's own drivers count once.
 The SRAM macro has a typical Liberty view only. Every timing figure in the
 Liberty models that passes through a macro is therefore an estimate.
 
-The Liberty models leave out the long-life derates, because
-``write_timing_model`` drops them. Read with the grade's cell derates, as the
-unit's own constraints apply them, the clock-to-output arcs of bank-9's model
-matched flat timing of that bank within 0.2 ps. The input setup and hold
-checks are not derated that way, and bank-11's model, read raw, is optimistic
-on them by up to 67 ps and 41 ps at aged SS and 19 ps and 11 ps at FF against
-flat timing of the routed bank (``make check-views-liberty``). Until the
-models carry the grade, time paths into the unit's ports against flat timing,
-or keep that much margin on them.
+``write_timing_model`` leaves the long-life derates out of every arc. A
+reader that applies the grade derates the models' delay arcs (clock to
+output, clock tree paths) as it derates any cell, early and late, but no
+derate reaches a setup or hold arc. The bank's models therefore take each
+setup and hold arc from flat timing of the routed bank at the grade of the
+model's corner, and keep the delay arcs as written: read the bank as a cell
+under the grade, with no extra derate on its checks. Against flat timing of
+the routed bank, bank-11's models so built differ by +3.2 ps at most at aged
+SS and -4.5 ps at FF, both on clock-to-output arcs read at the grade's late
+derate (``make check-views-liberty``; the setup and hold arcs are that flat
+timing's own figures).
+
+The top's models are written the same way as the bank's were before, and
+their setup and hold arcs leave the grade out: time paths into the unit's
+ports against flat timing, or keep the grade's share of the port paths as
+margin.
 
 Clocks and port timing
 ----------------------
@@ -220,5 +227,6 @@ Open items
        on 62 of the top's 499 trunk nets, and 16 steps on M4 in the bank. Timing
        and clock slew are signed off on the layout as it is.
    * - Liberty models
-     - without the long-life derates, as described under Deliverables
+     - the top's setup and hold arcs without the long-life derates, as
+       described under Deliverables; the bank's carry them
 

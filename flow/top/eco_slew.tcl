@@ -72,28 +72,33 @@ proc drive_steps {name direction} {
   return [lmap entry [lsort -integer -index 0 [lsort -unique $steps]] {lindex $entry 1}]
 }
 
-# A bank's output can't be resized, so a bank output over the limit has
-# its buffer loads one step weaker where that lowers the slew.
-proc lighten_loads {net} {
-  set db [ord::get_db]
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$load getMaster] isBlock] || [string match clk* [$load getName]]} {
-      continue
-    }
-    set before [worst_load_slew $net]
-    set original [[$load getMaster] getName]
-    set weaker [lindex [drive_steps $original down] end]
-    if {$weaker eq ""} {
-      continue
-    }
-    $load swapMaster [$db findMaster $weaker]
-    if {[worst_load_slew $net] < $before} {
-      puts [format "eco: %s %s to %s, %.1f to %.1f ps" [$load getName] $original $weaker $before [worst_load_slew $net]]
-    } else {
-      $load swapMaster [$db findMaster $original]
-    }
+# A bank's output can't be resized. In top-20 two of u_bank7's config read
+# outputs still drove 125 to 129 ps after every round, since the placer had
+# put their first loads far from the pin. A bank output over the limit gets
+# a buffer beside its pin, across the bank's halo, which drives the net's
+# loads, so the bank drives only the short stub to it.
+set bank_buffers 0
+proc buffer_bank_output {iterm net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bank [[$iterm getInst] getBBox]
+  set master [[ord::get_db] findMaster $::env(PIN_BUFFER)]
+  set gap [expr {int(($::env(BANK_HALO) + 0.3) * $dbu)}]
+  lassign [$iterm getAvgXY] found x y
+  # the nearest edge of the bank
+  set edges [list [list [expr {$x - [$bank xMin]}] west] [list [expr {[$bank xMax] - $x}] east] \
+    [list [expr {$y - [$bank yMin]}] south] [list [expr {[$bank yMax] - $y}] north]]
+  switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+    west {set x [expr {[$bank xMin] - $gap - [$master getWidth]}]}
+    east {set x [expr {[$bank xMax] + $gap}]}
+    south {set y [expr {[$bank yMin] - $gap - [$master getHeight]}]}
+    north {set y [expr {[$bank yMax] + $gap}]}
   }
+  set name slew_bank_$::bank_buffers
+  insert_buffer -buffer_cell $::env(PIN_BUFFER) -net [get_nets [$net getName]] -buffer_name $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr ::bank_buffers
+  puts [format "eco: %s beside %s/%s" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 set sized {}
@@ -105,11 +110,13 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [dict exists $sized [$inst getName]] || [string match clkbuf_trunk_* [$inst getName]]} {
+    set key [expr {[[$inst getMaster] isBlock] ? "[$inst getName]/[[$iterm getMTerm] getName]" : [$inst getName]}]
+    if {![$iterm isOutputSignal] || [dict exists $sized $key] || [string match clkbuf_trunk_* [$inst getName]]} {
       continue
     }
     if {[[$inst getMaster] isBlock]} {
-      lighten_loads $net
+      buffer_bank_output $iterm $net
+      dict set sized $key $::env(PIN_BUFFER)
       continue
     }
     set before [worst_load_slew $net]
@@ -126,7 +133,7 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
     }
   }
 }
-puts "eco: [dict size $sized] slew drivers sized"
+puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank outputs given a buffer"
 
 # Router markers
 # The markers of top-17 were shorts of one bank output into u_bank2's
