@@ -101,6 +101,51 @@ proc buffer_bank_output {iterm net} {
   puts [format "eco: %s beside %s/%s" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
+# A net that its strongest driver still leaves over the target is too long
+# for one stage. In top-21 a BUFx24 drove 100 um from the channel below
+# u_bank4 up the spine to 130 ps. Such a net gets a repeater at the corner
+# of the L from its driver to its farthest load, on the side that lies
+# outside the banks, where rows are.
+set corner_repeaters 0
+proc inside_bank {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc corner_repeater {driver net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+  set farthest -1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal] && abs($x - $x0) + abs($y - $y0) > $farthest} {
+      set farthest [expr {abs($x - $x0) + abs($y - $y0)}]
+      set x1 $x
+      set y1 $y
+    }
+  }
+  set corner ""
+  foreach {x y} [list $x1 $y0 $x0 $y1] {
+    if {![inside_bank $x $y]} {
+      set corner [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      break
+    }
+  }
+  if {$corner eq "" || $farthest < 20 * $dbu} {
+    puts "eco: [$net getName] left over the target, no corner outside the banks"
+    return
+  }
+  set name slew_corner_$::corner_repeaters
+  insert_buffer -buffer_cell $::env(PIN_BUFFER) -net [get_nets [$net getName]] -buffer_name $name -location $corner
+  incr ::corner_repeaters
+  puts [format "eco: %s at (%.1f %.1f) um on %s, %.1f um to the farthest load" $name {*}$corner [$net getName] [expr {$farthest / double($dbu)}]]
+}
+
 set sized {}
 foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
   set bterm [$block findBTerm $pin_name]
@@ -131,9 +176,12 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
       dict set sized [$inst getName] [[$inst getMaster] getName]
       puts [format "eco: %s %s to %s, %.1f to %.1f ps" [$inst getName] $original [[$inst getMaster] getName] $before [worst_load_slew $net]]
     }
+    if {[worst_load_slew $net] > $::env(SLEW_TARGET)} {
+      corner_repeater $inst $net
+    }
   }
 }
-puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank outputs given a buffer"
+puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank outputs given a buffer, $corner_repeaters corner repeaters"
 
 # Router markers
 # The markers of top-17 were shorts of one bank output into u_bank2's
