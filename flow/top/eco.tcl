@@ -183,12 +183,14 @@ puts "eco: [dict size $clock_upsized] clock drivers up one step: $clock_upsized"
 # A slow-corner round repairs hold on the aged derates of sign-off at SS,
 # which the tree stage's estimates leave short on the routed hub (top-20:
 # -17.5 ps at sign-off). Its fast corner is the slow one again. Its margin
-# of 5 ps is for the sign-off's own extraction, which read top-21's worst
-# slow hold path 3.2 ps below this session (-2.2 against +1.0 ps).
+# of 14 ps covers two readings of top-21's routed layout: the sign-off's
+# extraction put its worst slow hold path 3.2 ps below this session (-2.2
+# against +1.0 ps), and flat timing across the hierarchy read that path and
+# a bank-to-hub crossing 11 ps below the sign-off (-13.3 and -10.5 ps).
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
 if {$slow_hold} {
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -hold -hold_margin 14 -verbose
   set report [open $reports/eco${round}_before.txt a]
   puts $report "round $round reads the slow corner's views under both corner names: its fast figures are the slow corner's"
   close $report
