@@ -12,7 +12,9 @@ with ``BANK=build/bank12``) from bank-11's placement, whose inputs are
 unchanged, on the pinned thread counts (six, eight for routing) on cores 8
 to 14. Its sign-off ran with a copy of ``signoff/smu_bank.toml`` whose three
 file paths name that folder (``--only logic,timing,layout,decks``, folder
-``build/signoff/smu_bank-12``). It is not recorded in runs/signoff.csv.
+``build/signoff/smu_bank-12``), and then in full with ``--record``
+(folder ``build/signoff/smu_bank-12full``): SIGNOFF PASS, 28 checks, its
+figures recorded in runs/signoff.csv.
 
 Figures
 -------
@@ -23,9 +25,9 @@ Figures
    * - figure
      - bank-11
      - bank-12
-   * - sign-off (logic, timing, layout, decks)
-     - PASS, 28 checks (full run)
-     - 21 of 21 run passed
+   * - sign-off
+     - PASS, 28 checks
+     - PASS, 28 checks
    * - setup at aged SS
      - +5.9 ps
      - +1.3 ps

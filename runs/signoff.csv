@@ -17,15 +17,15 @@ kaolin_smu,synth_cells,18358
 kaolin_smu,timed_endpoints,32772
 kaolin_smu,wire_length_um,762899
 smu_bank,bench_bank_latency_cycles,5
-smu_bank,cell_area_um2,3914.16
+smu_bank,cell_area_um2,3913.36
 smu_bank,core_area_um2,10187.8
 smu_bank,die_area_um2,10637.6
 smu_bank,excepted_endpoints,0
 smu_bank,exceptions,1
-smu_bank,hold_slack_ns,0.008445
+smu_bank,hold_slack_ns,0.007849
 smu_bank,period_ns,1.176
-smu_bank,power_mw,12.8658
-smu_bank,setup_slack_ns,0.005891
+smu_bank,power_mw,12.8663
+smu_bank,setup_slack_ns,0.001275
 smu_bank,synth_cells,24403
 smu_bank,timed_endpoints,21396
-smu_bank,wire_length_um,208385
+smu_bank,wire_length_um,207352
