@@ -73,3 +73,10 @@ Worst paths at sign-off
 - Hold, FF, +7.8 ps: ``u_pipeline.exe_position[2]_reg`` to
   ``u_pipeline.result_position[2]_reg``, a direct register to register
   path held by the repair margin.
+
+Own checks on bank-12: clock-pin slew passes in both modes at every corner
+(worst 50.4 ps at aged SS), SLVT share 0.29% (82 of 28,329 cells), and its
+graded views pass the Liberty check against flat timing of the routed bank
+(largest difference +2.9 ps at aged SS and -4.8 ps at FF, clock to output).
+Scan shift and the floorplan targets read the placed bank, which is
+bank-11's. The layout picture is ``runs/bank-12.png``.
