@@ -195,7 +195,8 @@ if {$slow_hold} {
   puts $report "round $round reads the slow corner's views under both corner names: its fast figures are the slow corner's"
   close $report
 } else {
-  repair_hold_fresh 0
+  # ECO_HOLD_MARGIN (ps, default none) lets a last round repair to a margin.
+  repair_hold_fresh [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 }
 
 # Placement, wires, route, fill and final views
