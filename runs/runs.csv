@@ -40,3 +40,6 @@ top-20-first,2026-12-25,kaolin_smu,global route (stopped),,,,,,,,double spacing 
 top-20,2026-12-25,kaolin_smu,ECO round two,0.0090,0.0,-0.0175,,2,,39631,against bank-11; hub flops 33 ps after the banks' on the routed layout: skew 121.6 ps insertion 629.2 ps hold -17.5 ps at aged SS; 756 hold buffers; trunk 108 off M6-M7 after route
 hub-1,2026-12-25,kaolin_smu,ECO route (scratch session on top-20),-0.0253,-0.0553,-0.0145,,91,,39603,207 hub delay buffers removed by routed lateness: insertion 629.2 to 587.2 ps; skew 121.6 to 100.2 ps; hub spread 79 to 100 ps; not a clean layout
 clean-1,2026-12-25,both,make signoff from an empty build folder,0.0090,0.0,-0.0175,0,1,5128,,bank SIGNOFF PASS (= bank-11); top SIGNOFF FAIL (= top-20: hold -17.5 ps at aged SS; 6 slew pins; one short); own checks fail: trunk both levels; top clock slew SS 67.0 ps; flat SS skew 126.8 insertion 629.2 setup -6.7 hold -29.9
+bank-12,2026-12-25,smu_bank,sign-off (recorded),0.0013,0.0,0.0078,0,0,3913,30849,SIGNOFF PASS 28 checks; macro tap buffers placed halfway to their gates in the tree stage: trunk 4 off M5-M6 after route and after the ECO (bank-11: 43); 1826 hold buffers
+top-21,2026-12-25,kaolin_smu,sign-off,0.0067,0.0,-0.0022,0,0,5118,39410,against bank-11 with graded views; hub chains set against the routed drift: hub 6.0 ps after the banks' flops; skew 78.4 ps insertion 586.7 ps; SIGNOFF FAIL on one slew pin (129.8 ps) and hold -2.2 ps at aged SS; flat SS hold -13.3 ps; trunk 54 off M6-M7
+top-22,2026-12-25,kaolin_smu,sign-off,0.0042,0.0,-0.0016,0,1,,39311,against bank-12 (scratch folders); slow hold repaired to 14 ps in ECO round one; hub 8.1 ps after the banks' flops; skew 84.1 ps insertion 592.8 ps; SIGNOFF FAIL on one slew pin (121.4 ps) one FF hold endpoint (-1.6 ps) and one M2 spacing at u_bank4; flat SS hold -4.2 ps (port path) FF -1.6 ps; trunk 117 off after route and 793 after the ECO stages

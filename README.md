@@ -8,46 +8,46 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-20.png)
+![routed top](runs/top-22.png)
 
-The routed top of run top-20 (not signed off, see Status): the eight banks in
+The routed top of run top-22 (not signed off, see Status): the eight banks in
 two columns, the west column mirrored so that every bank's pin edge faces the
 40 um spine, which holds the top logic and the clock trunk, and the pipeline
 pins on the west edge, with their buffers and repeaters in the strip's rows
 beside them. The last signed-off top, top-18, is in `runs/top-18.png`. The
-routed bank of run bank-11, with its eight macros as two mirrored pairs on
-the east, is in `runs/bank-11.png`.
+routed bank of run bank-12, with its eight macros as two mirrored pairs on
+the east, is in `runs/bank-12.png`.
 
 ## Status
 
-The bank is signed off; the top, rebuilt against it, is not.
+The bank is signed off; the top, rebuilt against it, is not, by three
+single-pin misses. Release 1.0 is not made.
 
-- `smu_bank`: SIGNOFF PASS in run bank-11 (route stage at commit 7798ced,
-  ECO rounds at ff78e9e, figures recorded in `runs/signoff.csv` at 5989900),
-  28 checks, DRC and LVS among them: setup +5.9 ps at aged SS, hold +8.4 ps
-  at FF, power 12.9 mW. Its own checks pass (clock-pin slew, scan shift,
-  SLVT share, floorplan) except the trunk layers (43 wires and vias off M5
-  and M6). The same flow, run again from an empty build folder in a clean
-  checkout (the release run, see below), gave the same bank and SIGNOFF PASS
-  against these recorded figures.
-- `kaolin_smu`: run top-20, rebuilt from synthesis against bank-11 (commit
-  a42366e from the tree stage), is not signed off. After its ECO rounds it
-  reads setup +9.0 ps at aged SS, but hold -17.5 ps at aged SS, skew across
-  the hierarchy 121.6 ps (limit 100) and insertion 629.2 ps (limit 595),
-  because the hub's flops are clocked 33 ps after the banks' on the routed
-  layout (run top-20). The last top that signed off is top-18 (SIGNOFF PASS,
-  30 checks, layout from commit 193f782), built against the earlier bank-9
-  and its views, with every own check passing except the trunk layers; it
-  does not match the bank that the flow now builds.
-- One `make signoff` from a clean checkout and an empty build folder (run
-  clean-1, cores 8 to 14, checkout moved forward before each stage that the
-  move changed) rebuilt bank-11 and top-20 byte for byte: bank SIGNOFF PASS,
-  top SIGNOFF FAIL (hold at aged SS, 6 slew pins, one short). Its own checks
-  pass for scan shift, four-state reset, SLVT share, floorplan targets and
-  summed IR drop at both levels and the bank's clock-pin slew, and fail for
-  the trunk layers at both levels, the top's clock-pin slew at aged SS (split
-  buffers, up to 67.0 ps) and flat timing at aged SS (skew 126.8 ps, insertion
-  629.2 ps, setup -6.7 ps, hold -29.9 ps).
+- `smu_bank`: SIGNOFF PASS in run bank-12 (the committed flow at f68714e,
+  built in a scratch folder from bank-11's placement; figures recorded in
+  `runs/signoff.csv` at 26474c4), 28 checks, DRC and LVS among them: setup
+  +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW. Its own checks
+  pass (clock-pin slew 50.4 ps, SLVT share, scan shift and floorplan on the
+  placed bank) except the trunk layers, now 4 wires and vias off M5 and M6 on
+  one net (bank-11: 43). Its Liberty views carry the long-life grade in their
+  setup and hold arcs and agree with flat timing of the routed bank within
+  4.8 ps (`check-views-liberty`).
+- `kaolin_smu`: run top-22, rebuilt from synthesis against bank-12 (commits
+  2024c6f to the route stage, 8f4600e for the ECO stages), is not signed
+  off. Its sign-off fails one slew pin (121.4 ps against 120), hold at FF on
+  one endpoint (-1.6 ps) and one M2 spacing at a bank edge; setup (+4.2 ps),
+  the slow corner's hold, DRC, LVS, IR, clocks, power and every function
+  check pass. The hub's clock now lands 6 to 8 ps after the banks' on the
+  routed layout (top-20: 33 ps), so skew across the hierarchy (84.1 ps) and
+  insertion (592.8 ps) are within their limits. Flat timing fails hold on
+  one endpoint at each corner (-4.2 ps at aged SS on a port path, -1.6 ps at
+  FF). Run top-21, the same flow against bank-11, failed its sign-off on one
+  slew pin and -2.2 ps of hold at aged SS. The last top that signed off is
+  top-18 (SIGNOFF PASS, layout from commit 193f782), against the earlier
+  bank-9; it does not match the bank that the flow now builds.
+- The last `make signoff` from a clean checkout is run clean-1 (bank-11 and
+  top-20 rebuilt byte for byte); no clean run has been made of bank-12 and
+  top-22.
 
 The figures come from the runs in `runs/` (table `runs/runs.csv`, sign-off
 figures in `runs/signoff.csv`) and the sign-off's function checks, at the
@@ -58,35 +58,35 @@ review findings in `doc/design_review.rst`, and the models in
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | bank-11, ff78e9e |
-| bank setup at aged SS, hold at FF | 0 ps | +5.9 ps, +8.4 ps (extracted, 5% OCV) | bank-11, ff78e9e |
-| bank hold buffers, cells | | 1,884 and 30,884 (bank-9: 5,141 and 34,038) | bank-11, ff78e9e |
-| bank clock-pin slew, every corner and mode | 60 ps | 50.2 ps at aged SS, 40.4 ps at TT, 39.7 ps at FF | `check-clock-slew-bank` on bank-11 |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-11, ff78e9e |
-| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 300 ps mean (267 to 334), macros 45 ps ahead | bank-11, ff78e9e |
-| bank IR drop | 0.5% share of 2.5% | 0.30% (1.92 mV) | bank-11, ff78e9e |
-| bank power at aged SS, sustained workload | | 12.9 mW | bank-11, ff78e9e |
-| bank trunk on M5 and M6 | every segment | 43 wires and vias off them on 5 of 29 trunk nets (3 after the route stage) (open) | `check-trunk-bank` on bank-11 |
+| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | bank-12, f68714e |
+| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | bank-12, f68714e |
+| bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12, f68714e |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | `check-clock-slew-bank` on bank-12 |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-12, f68714e |
+| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12, f68714e |
+| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | bank-12, f68714e |
+| bank power at aged SS, sustained workload | | 12.9 mW | bank-12, f68714e |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (bank-11: 43) (open) | `check-trunk-bank` on bank-12 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, against bank-9 (top-18); top-20 against bank-11 not signed off | top-18, 193f782; top-20, a42366e |
-| top setup at aged SS, hold | 0 ps | top-18: +6.7 ps, +12.4 ps; top-20 after its ECO rounds: +9.0 ps, -17.5 ps at aged SS (open) | top-18, top-20 |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | top-18 with bank-9: 76.0 ps, 576.9 ps; top-20 with bank-11 (tree report): 121.6 ps, 629.2 ps (open) | `check-flat-timing` on top-18; top-20 |
-| flat timing across the hierarchy | setup at aged SS, hold at FF | top-18 with bank-9: 0.0 ps, +12.4 ps | `check-flat-timing` on top-18 and bank-9 |
-| top global route | no overflow | 0 overflow, 28% of M2 to M7 used | top-20, a42366e |
-| top detailed route | 0 markers | top-18: 0; top-20: 2 after its ECO rounds | top-18, top-20 |
+| top sign-off | SIGNOFF PASS | top-22 against bank-12: FAIL on one slew pin, one FF hold endpoint and one M2 spacing (open); top-18 against bank-9: PASS | top-22, 8f4600e; top-18, 193f782 |
+| top setup at aged SS, hold | 0 ps | top-22: +4.2 ps; hold +3.5 ps at aged SS, -1.6 ps at FF on one endpoint (open) | top-22 sign-off |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 84.1 ps, 592.8 ps (top-20: 121.6 ps, 629.2 ps) | `check-flat-timing` on top-22 and bank-12 |
+| flat timing across the hierarchy | setup, hold at aged SS and FF | setup +1.0 ps; hold -4.2 ps at aged SS (one port path), -1.6 ps at FF (one endpoint) (open) | `check-flat-timing` on top-22 and bank-12 |
+| top global route | no overflow | 0 overflow | top-22 |
+| top detailed route | 0 markers | top-22: 0 in the flow, one M2 spacing at a bank edge in the sign-off (open) | top-22 |
 | top power at aged SS, sustained workload | | 115.1 mW, the eight banks included | top-18, 193f782 |
 | top clock-pin slew, every corner and mode | 60 ps | 56.4 ps at aged SS, 51.8 ps at TT, 50.7 ps at FF | `check-clock-slew-top` on top-18 |
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.5 um (top-17: 80.1 um) | `check-top-floorplan` on top-18 |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-18, 193f782 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-18 and bank-9 |
-| top trunk on M6 and M7 | every segment | top-20: 108 wires and vias off them after the route stage (top-18: 264 on 62 of 499 nets) (open) | `check_trunk_layers` on top-20's route database |
+| top trunk on M6 and M7 | every segment | top-21: 54 after route and ECO; top-22: 117 after route, 793 after its ECO stages (open) | `check-trunk-top` on top-21 and top-22 |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
-| bank starting utilization | 53% | 52.6% | `bank-check-floorplan` on bank-11 |
-| SLVT share | at most 32% | bank 0.26%, top 0.49% (top-18), both routed | `check-slvt-bank` on bank-11, `check-slvt-top` on top-18 |
+| bank starting utilization | 53% | 52.6% | `bank-check-floorplan` on bank-11 and bank-12 (same placement) |
+| SLVT share | at most 32% | bank 0.29%, top 0.2% (top-22 cell report), both routed | `check-slvt-bank` on bank-12, top-22 report |
 | scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank` on bank-11, `check-scan-top` on top-18 |
 | mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 30 and 19 at --seed 2; 29 and 20 at --seed 3 | sign-off mutants, acef2bc and ab52e15 |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | sign-off mutants, 4ff07fb and later |
@@ -112,47 +112,36 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Top clock tree and hold (top-20): on the routed layout the hub's flops are
-  clocked 30 ps later than the tree stage estimated and 33 ps after the banks'
-  flops, so skew across the hierarchy reads 121.6 ps (limit 100), insertion
-  629.2 ps (limit 595), and hold at aged SS -17.5 ps, from the banks' response
-  outputs into the collectors and inside the ingress queues. The hub carries
-  590 delay buffers (499 in top-17), since the bank pins now arrive 13 ps later
-  behind their own buffers, and its trunk nets lost their double spacing to let
-  the global route end. The ECO rounds repair hold on the fast corner's view
-  only, and the slow-corner hold session estimates clock wires at the
-  platform's resistance. A scratch session that shortened each hub group's
-  delay chain by its routed lateness (207 buffers) brought insertion to
-  587.2 ps and skew to 100.2 ps, but left setup -25.3 ps and 91 markers (run
-  hub-1). Next: the hub's delay chains set in the tree stage against the
-  routed arrival, with a finer step; double spacing back on the hub's long
-  trunk nets; the slow corner's hold in the ECO rounds (runs top-20, hub-1).
-- Trunk layers: at the top, top-20 leaves 108 wires and vias off M6 and M7
-  after its route stage (top-18: 264), most on the hub's delay-chain nets,
-  which the route of the other nets moved after the trunk had routed alone
-  with no marker. In the bank, the route stage, which routes the trunk first,
-  leaves 3 off M5 and M6, but the ECO's first round moves the macro gates'
-  tap buffers on the trunk and reroutes five trunk nets among wires already on
-  M5 and M6, which leaves 43 (run bank-11). Moving those buffers in the tree
-  stage would avoid it. The detailed router has no layer bound for one net,
-  and limiting its layers to the trunk's cannot reach the M1 pins (DRT-0255,
-  run trunk-1).
-- Hand-off timing views: `write_timing_model` leaves out the long-life
-  grade's derates, so bank-11's views are optimistic against flat timing of
-  the routed bank on their setup and hold checks, by up to 67 ps and 41 ps at
-  aged SS and 19 ps and 11 ps at FF (`make check-views-liberty`, which fails
-  on it). The top's grade derates the bank's clock-to-output arcs. Flat
-  timing of the whole design is the check of the ports; it passed for top-18
-  with bank-9 and has not run for top-20.
+- Top sign-off (top-22): one slew pin at 121.4 ps, hold -1.6 ps at FF on
+  one endpoint between two collectors, and one M2 spacing between a net and
+  the edge of `u_bank4` that only the sign-off's rule check reports. The ECO
+  rounds repair FF hold to no margin, and the route after the repair took
+  the last 1.6 ps. The hub's delay chains, set against the routed drift
+  fitted on top-20 (`TOP_HUB_DRIFT`), now bring the hub within 6 to 8 ps of
+  the banks (runs top-21, top-22).
+- Flat timing at aged SS reads the input delay of the scan-in ports from a
+  clock latency 11 ps lower than the sign-off does (run top-21), so a port
+  path that passes the sign-off fails there (-4.2 ps in top-22). Not traced.
+- Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
+  (bank-12, against 43 in bank-11, since the macro gates' tap buffers are now
+  placed in the tree stage). At the top, top-21 left 54 off M6 and M7 and
+  top-22 117 after its route stage and 793 after its ECO stages, whose first
+  round stopped once on DRT-1231 and routed again. The detailed router has no
+  layer bound for one net, and limiting its layers to the trunk's cannot
+  reach the M1 pins (DRT-0255, run trunk-1).
+- Hand-off timing views: the bank's views now take their setup and hold arcs
+  from flat timing of the routed bank at the grade (within 4.8 ps of flat
+  timing, `make check-views-liberty`). The top's views are written as before,
+  without the grade in their setup and hold arcs: a first port-timing run of
+  the flat top took over 30 minutes a corner on one thread and was stopped.
 - Mutant survivors of other draws: three of the top's (a bank response slot
   and a stage-E valid held through reset, a pipeline's bank counter
   incremented during reset) are proved equivalent to the design under the
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- Release 1.0 is not made, because the top is not signed off. The clean run
-  built both hand-off folders (`make views`); their read-back, pin and GDS
-  checks pass, and the bank's Liberty check fails as above (run clean-1).
+- Release 1.0 is not made, because the top is not signed off, and no clean
+  `make signoff` has been run since clean-1.
 
 ## Build and test
 
