@@ -14,7 +14,7 @@ that the repository uses for it. That is one of the following:
   sign-off's bench check runs each of them on the RTL, and its gatesim check
   runs each on the synthesized and the final netlist.
 - A check of the sign-off, in the runs that gave SIGNOFF PASS (bank-8,
-  bank-9 and bank-11 for the bank, top-18 for the top).
+  bank-9, bank-11 and bank-12 for the bank, top-18 for the top).
 - One of the project's own checks, by its make target, on those layouts.
 - One of the two Murphi models of ``make model``, whose results are given in
   Reference model and Murphi models, section Results.
@@ -26,8 +26,8 @@ of both levels were run again on the current RTL (the sign-off's lock, design
 and bench checks), and every run passed. The flows, the rest of the sign-off
 and the own checks were not run again. A fix that nothing shows yet is marked
 "open:" with the reason, and at present no row is open. Two of the project's
-own checks still fail (the trunk layers, and the bank's Liberty views against
-flat timing), and neither is the test of a row below.
+own checks still fail (the trunk layers, and flat timing across the
+hierarchy of the current top), and neither is the test of a row below.
 
 .. list-table::
    :header-rows: 1

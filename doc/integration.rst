@@ -53,8 +53,8 @@ derate reaches a setup or hold arc. The bank's models therefore take each
 setup and hold arc from flat timing of the routed bank at the grade of the
 model's corner, and keep the delay arcs as written: read the bank as a cell
 under the grade, with no extra derate on its checks. Against flat timing of
-the routed bank, bank-11's models so built differ by +3.2 ps at most at aged
-SS and -4.5 ps at FF, both on clock-to-output arcs read at the grade's late
+the routed bank, bank-12's models so built differ by +2.9 ps at most at aged
+SS and -4.8 ps at FF, both on clock-to-output arcs read at the grade's late
 derate (``make check-views-liberty``; the setup and hold arcs are that flat
 timing's own figures).
 
@@ -223,9 +223,10 @@ Open items
      - state
    * - clock trunk layers
      - the trunks leave their assigned layers (M5 and M6 in the bank, M6 and
-       M7 at the top) in short steps near their buffers: 264 wires and vias
-       on 62 of the top's 499 trunk nets, and 16 steps on M4 in the bank. Timing
-       and clock slew are signed off on the layout as it is.
+       M7 at the top) in short steps: 4 wires and vias on one of the bank's
+       trunk nets (bank-12), and at the top 54 (top-21) to 793 (top-22, after
+       its ECO stages). Timing and clock slew are judged on the layout as it
+       is.
    * - Liberty models
      - the top's setup and hold arcs without the long-life derates, as
        described under Deliverables; the bank's carry them

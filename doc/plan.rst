@@ -174,12 +174,12 @@ Repair and the clock trees took that to about 310,000 placed cells (8 x
 34,038 in bank-9 and 40,394 in top-18, taps included). In the bank the
 difference was mostly buffers: 9,067 of its 34,038 cells, 5,141 of them for
 hold, and 2,000 taps. Hold repair on each corner's sign-off view and chains
-ordered by clock gate bring the bank to 30,884 cells (5,911 buffers, 1,884 of
-them for hold, run bank-11) and the top to 39,631 (756 hold buffers, run
-top-20), so the unit has 8 x 30,884 + 39,631 = 286,703 placed cells. Beyond
+ordered by clock gate bring the bank to 30,849 cells (5,876 buffers, 1,826 of
+them for hold, run bank-12) and the top to 39,311 (613 hold buffers, run
+top-22), so the unit has 8 x 30,849 + 39,311 = 286,103 placed cells. Beyond
 the plan's 207,000 that is the bank's buffers and taps (about 6,500 a bank,
 52,000 in all), and at the top the slew repair of the long wires between the
-hub and the banks, the hub's delay chains (590 buffers), the taps of the
+hub and the banks, the hub's delay chains (about 630 buffers), the taps of the
 top's channels and strip (6,664) and the clock trees.
 
 .. list-table::
