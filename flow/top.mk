@@ -271,7 +271,9 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 # ECO rounds on the routed top, on extracted parasitics. The first starts
 # from the route stage's database before fill, the second from the first's.
 # The first repairs hold at aged SS in a session of that corner alone, the
-# second at FF on fresh cells.
+# second at FF on fresh cells, to a margin: the route after the repair took
+# top-22's last 1.6 ps at FF, and a third round to 3 ps closed it.
+TOP_ECO_FAST_HOLD_MARGIN := 3
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
   fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
 TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
@@ -285,9 +287,9 @@ $(TOP_ECO): $(TOP)/eco.stamp
 	@cat $(TOP)/reports/eco1.txt
 $(TOP)/eco2.stamp: $(TOP_ECO) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
-	  $(TOP_ECO) $(TOP)/eco/kaolin_smu.spef $(TOP)/reports/eco1_drc.rpt $(TOP_ECO_SETTINGS)
+	  $(TOP_ECO) $(TOP)/eco/kaolin_smu.spef $(TOP)/reports/eco1_drc.rpt $(TOP_ECO_SETTINGS) hold=$(TOP_ECO_FAST_HOLD_MARGIN)
 $(TOP_ECO2): $(TOP)/eco2.stamp
-	@$(call run,$(TOP_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(TOP)/eco/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco1_drc.rpt \
+	@$(call run,$(TOP_LOGS)/eco2.log,ECO_ROUND=2 ECO_HOLD_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) SPEF_FILE=$(TOP)/eco/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco1_drc.rpt \
 	  STAGE_INPUT=$(TOP_ECO) STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
 	@cat $(TOP)/reports/eco2.txt
 
