@@ -70,3 +70,25 @@ stopped once on DRT-1231 at ``dispatch_opb[108]_reg`` and routed again,
 which moved trunk wires widely; not traced further in this run.
 
 The layout picture is ``runs/top-22.png``.
+
+A third ECO round (top-22e)
+---------------------------
+
+A scratch third round ran on top-22's final database (``build/exp-fix22``,
+cores 8 to 14, eight threads): ``flow/top/eco.tcl`` as round three with
+``ECO_HOLD_MARGIN=3`` (FF hold on fresh cells to 3 ps; commit 4cd0ac7 added
+the variable), then ``flow/top/eco_slew.tcl`` on its result with the round's
+marker file, then the GDS stream of the top's GDS rule. It is not a stage of
+``make``; the flow now gives round two that margin instead
+(``TOP_ECO_FAST_HOLD_MARGIN``), which no run has built yet.
+
+- After the round: setup +2.9 ps, hold +4.2 ps at aged SS and +2.5 ps at FF
+  (ECO figures), no pin over the slew limit, one router marker: the same M2
+  spacing between ``net41670`` and the edge of ``u_bank4``, which the router
+  kept through both sessions although every net within 1 um of it was routed
+  again.
+- Sign-off, timing group only (``--only timing``, copy of the top's sign-off
+  file naming this layout, folder ``build/signoff/kaolin_smu-22fix``):
+  parasitics, electrical (19 of 19), slack (30 of 30), corners, clocks,
+  constrained, exceptions and SDC pass; setup +2.9 ps, hold +2.5 ps. The
+  layout, deck and function groups were not run on this layout.
