@@ -43,3 +43,4 @@ clean-1,2026-12-25,both,make signoff from an empty build folder,0.0090,0.0,-0.01
 bank-12,2026-12-25,smu_bank,sign-off (recorded),0.0013,0.0,0.0078,0,0,3913,30849,SIGNOFF PASS 28 checks; macro tap buffers placed halfway to their gates in the tree stage: trunk 4 off M5-M6 after route and after the ECO (bank-11: 43); 1826 hold buffers
 top-21,2026-12-25,kaolin_smu,sign-off,0.0067,0.0,-0.0022,0,0,5118,39410,against bank-11 with graded views; hub chains set against the routed drift: hub 6.0 ps after the banks' flops; skew 78.4 ps insertion 586.7 ps; SIGNOFF FAIL on one slew pin (129.8 ps) and hold -2.2 ps at aged SS; flat SS hold -13.3 ps; trunk 54 off M6-M7
 top-22,2026-12-25,kaolin_smu,sign-off,0.0042,0.0,-0.0016,0,1,,39311,against bank-12 (scratch folders); slow hold repaired to 14 ps in ECO round one; hub 8.1 ps after the banks' flops; skew 84.1 ps insertion 592.8 ps; SIGNOFF FAIL on one slew pin (121.4 ps) one FF hold endpoint (-1.6 ps) and one M2 spacing at u_bank4; flat SS hold -4.2 ps (port path) FF -1.6 ps; trunk 117 off after route and 793 after the ECO stages
+top-22e,2026-12-25,kaolin_smu,scratch third ECO round and slew stage on top-22,0.0029,0.0,0.0025,0,1,,,ECO round three with FF hold to 3 ps then the slew stage; sign-off timing group passes (setup +2.9 ps hold +2.5 ps no slew pin over); routing check fails one M2 spacing at u_bank4 (net41670); flat FF passes; flat SS setup -0.3 ps on one endpoint hold +2.5 ps skew 84.0 ps insertion 592.7 ps

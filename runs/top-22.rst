@@ -92,3 +92,12 @@ marker file, then the GDS stream of the top's GDS rule. It is not a stage of
   parasitics, electrical (19 of 19), slack (30 of 30), corners, clocks,
   constrained, exceptions and SDC pass; setup +2.9 ps, hold +2.5 ps. The
   layout, deck and function groups were not run on this layout.
+- Routing check alone (``--only routing``, folder
+  ``build/signoff/kaolin_smu-22route``): fails on that one M2 spacing, at
+  (135.925, 165.123) um.
+- Flat timing (``make check-flat-timing`` on this layout's netlist and
+  extraction with bank-12's sign-off netlist and extraction): FF passes (hold
+  +2.5 ps, skew 52.3 ps). At aged SS skew is 84.0 ps, insertion 592.7 ps and
+  hold +2.5 ps, but setup reads -0.3 ps on one endpoint, from
+  ``u_bank1/rsp3_valid_reg`` into ``pipe3_rsp_data[18]_reg``, where the
+  sign-off, on the bank's view, read +2.9 ps or more.

@@ -34,17 +34,22 @@ single-pin misses. Release 1.0 is not made.
   4.8 ps (`check-views-liberty`).
 - `kaolin_smu`: run top-22, rebuilt from synthesis against bank-12 (commits
   2024c6f to the route stage, 8f4600e for the ECO stages), is not signed
-  off. Its sign-off fails one slew pin (121.4 ps against 120), hold at FF on
-  one endpoint (-1.6 ps) and one M2 spacing at a bank edge; setup (+4.2 ps),
-  the slow corner's hold, DRC, LVS, IR, clocks, power and every function
-  check pass. The hub's clock now lands 6 to 8 ps after the banks' on the
-  routed layout (top-20: 33 ps), so skew across the hierarchy (84.1 ps) and
-  insertion (592.8 ps) are within their limits. Flat timing fails hold on
-  one endpoint at each corner (-4.2 ps at aged SS on a port path, -1.6 ps at
-  FF). Run top-21, the same flow against bank-11, failed its sign-off on one
-  slew pin and -2.2 ps of hold at aged SS. The last top that signed off is
-  top-18 (SIGNOFF PASS, layout from commit 193f782), against the earlier
-  bank-9; it does not match the bank that the flow now builds.
+  off. Its sign-off failed one slew pin (121.4 ps against 120), hold at FF on
+  one endpoint (-1.6 ps) and one M2 spacing at the edge of `u_bank4`; setup
+  (+4.2 ps), the slow corner's hold, DRC, LVS, IR, clocks, power and every
+  function check passed. A scratch third ECO round on that layout (top-22e,
+  FF hold to 3 ps, then the slew stage) passes the sign-off's timing group
+  (setup +2.9 ps, hold +2.5 ps, no slew pin over), but the router kept the
+  M2 spacing, and its other groups were not run. The flow now gives round
+  two that margin; no run has built it yet. The hub's clock lands 6 to 8 ps
+  after the banks' on the routed layout (top-20: 33 ps), so skew across the
+  hierarchy (84.0 ps) and insertion (592.7 ps) are within their limits. Flat
+  timing of top-22e passes at FF and fails at aged SS on one endpoint, setup
+  -0.3 ps from a bank's response valid into a pipeline's response register.
+  Run top-21, the same flow against bank-11, failed its sign-off on one slew
+  pin and -2.2 ps of hold at aged SS. The last top that signed off is top-18
+  (SIGNOFF PASS, layout from commit 193f782), against the earlier bank-9; it
+  does not match the bank that the flow now builds.
 - The last `make signoff` from a clean checkout is run clean-1 (bank-11 and
   top-20 rebuilt byte for byte); no clean run has been made of bank-12 and
   top-22.
@@ -69,9 +74,9 @@ review findings in `doc/design_review.rst`, and the models in
 | bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (bank-11: 43) (open) | `check-trunk-bank` on bank-12 |
 | top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
 | top sign-off | SIGNOFF PASS | top-22 against bank-12: FAIL on one slew pin, one FF hold endpoint and one M2 spacing (open); top-18 against bank-9: PASS | top-22, 8f4600e; top-18, 193f782 |
-| top setup at aged SS, hold | 0 ps | top-22: +4.2 ps; hold +3.5 ps at aged SS, -1.6 ps at FF on one endpoint (open) | top-22 sign-off |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 84.1 ps, 592.8 ps (top-20: 121.6 ps, 629.2 ps) | `check-flat-timing` on top-22 and bank-12 |
-| flat timing across the hierarchy | setup, hold at aged SS and FF | setup +1.0 ps; hold -4.2 ps at aged SS (one port path), -1.6 ps at FF (one endpoint) (open) | `check-flat-timing` on top-22 and bank-12 |
+| top setup at aged SS, hold | 0 ps | top-22: +4.2 ps; hold +3.5 ps at aged SS, -1.6 ps at FF on one endpoint (open); top-22e: +2.9 ps, +2.5 ps | top-22 sign-off; top-22e timing group |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 84.0 ps, 592.7 ps (top-20: 121.6 ps, 629.2 ps) | `check-flat-timing` on top-22e and bank-12 |
+| flat timing across the hierarchy | setup, hold at aged SS and FF | top-22e: setup -0.3 ps at aged SS on one endpoint (open), hold +2.5 ps at both corners; top-22: hold -4.2 ps at aged SS, -1.6 ps at FF | `check-flat-timing` on top-22e, top-22 and bank-12 |
 | top global route | no overflow | 0 overflow | top-22 |
 | top detailed route | 0 markers | top-22: 0 in the flow, one M2 spacing at a bank edge in the sign-off (open) | top-22 |
 | top power at aged SS, sustained workload | | 115.1 mW, the eight banks included | top-18, 193f782 |
@@ -113,12 +118,16 @@ the floorplan of top-13, which places the bank at that size.
 ## Open
 
 - Top sign-off (top-22): one slew pin at 121.4 ps, hold -1.6 ps at FF on
-  one endpoint between two collectors, and one M2 spacing between a net and
-  the edge of `u_bank4` that only the sign-off's rule check reports. The ECO
-  rounds repair FF hold to no margin, and the route after the repair took
-  the last 1.6 ps. The hub's delay chains, set against the routed drift
-  fitted on top-20 (`TOP_HUB_DRIFT`), now bring the hub within 6 to 8 ps of
-  the banks (runs top-21, top-22).
+  one endpoint between two collectors, and one M2 spacing between `net41670`
+  and the edge of `u_bank4`. A scratch third ECO round (top-22e) mended the
+  first two (FF hold to 3 ps, which round two of the flow now does) but the
+  router kept the spacing through two sessions, and its flat timing reads
+  -0.3 ps of setup at aged SS on one bank-to-pipeline response path. The
+  hub's delay chains, set against the routed drift fitted on top-20
+  (`TOP_HUB_DRIFT`), bring the hub within 6 to 8 ps of the banks (runs
+  top-21, top-22). Next: the flow run through with round two's margin, and
+  the spacing at the bank edge traced (a pin's access beside the bank's
+  obstruction).
 - Flat timing at aged SS reads the input delay of the scan-in ports from a
   clock latency 11 ps lower than the sign-off does (run top-21), so a port
   path that passes the sign-off fails there (-4.2 ps in top-22). Not traced.
