@@ -20,8 +20,9 @@ the east, is in `runs/bank-12.png`.
 
 ## Status
 
-The bank is signed off; the top, rebuilt against it, is not, by three
-single-pin misses. Release 1.0 is not made.
+The bank is signed off; the top, rebuilt against it, is not: after a
+scratch third ECO round one router marker at a bank edge and 0.3 ps of flat
+setup remain. Release 1.0 is not made.
 
 - `smu_bank`: SIGNOFF PASS in run bank-12 (the committed flow at f68714e,
   built in a scratch folder from bank-11's placement; figures recorded in
