@@ -100,6 +100,56 @@ puts "route: $moved stranded repeaters moved to the spine"
 detailed_placement
 check_placement -verbose
 
+# Keep-outs along the banks' edges
+# The bank's abstract obstructs M1 to M6 up to its outline. A via on the
+# first track outside an edge reaches across the edge's spacing with its
+# enclosure on the neighbouring layer: a VIA23 on the M3 track 27 nm east of
+# u_bank4 put its M2 enclosure 13 nm from the obstruction (M2 spacing 18 nm),
+# and the router left that marker through the route stage and both ECO
+# rounds of top-22. Each layer's tracks that run along an edge within
+# EDGE_REACH of it are blocked there: a via's widest enclosure on the layers
+# beside it (27 nm on M5 for VIA56) and those layers' spacing (32 nm on M6)
+# stay under 60 nm. Bank pins are reached along M4 from outside, which the
+# blocked tracks do not cross.
+set edge_reach [expr {round(0.060 * [$block getDbUnitsPerMicron])}]
+set edge_layers {M2 M3 M4 M5 M6}
+set keepouts 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name $edge_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set half [expr {[$layer getWidth] / 2}]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      # tracks beside the west and east edges
+      foreach x [$grid getGridX] {
+        if {$x < [$box xMin] && $x > [$box xMin] - $edge_reach} {
+          odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] [$box xMin] [$box yMax]
+          incr keepouts
+        } elseif {$x > [$box xMax] && $x < [$box xMax] + $edge_reach} {
+          odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {$x + $half}] [$box yMax]
+          incr keepouts
+        }
+      }
+    } else {
+      # tracks beside the south and north edges
+      foreach y [$grid getGridY] {
+        if {$y < [$box yMin] && $y > [$box yMin] - $edge_reach} {
+          odb::dbObstruction_create $block $layer [$box xMin] [expr {$y - $half}] [$box xMax] [$box yMin]
+          incr keepouts
+        } elseif {$y > [$box yMax] && $y < [$box yMax] + $edge_reach} {
+          odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {$y + $half}]
+          incr keepouts
+        }
+      }
+    }
+  }
+}
+puts "route: $keepouts track keep-outs along the banks' edges"
+
 # Global route
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
