@@ -189,15 +189,40 @@ puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank out
 # router left the pin upward through the bank's edge. The ECO rounds took up
 # only nets with a pin near a marker, and that neighbour has none. Here every
 # net with a wire within 1 um of a marker is routed again.
+#
+# A marker against a bank's obstruction is a wire or via pad that the router
+# set too near the bank's edge and kept there through every later session
+# (top-22: M2 at 13 nm where 18 are needed; top-23: an M6 via pad at 71 nm
+# from the obstruction, where its width asks for 72). For the route of this
+# stage only, such a marker's layer is blocked over the marker and 0.2 um
+# around it, so the net routed again takes another track or via place; the
+# blockage is removed before the database is written.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {1 * $dbu}]
+set bank_reach [expr {round(0.2 * $dbu)}]
 set marker_boxes {}
+set bank_blockages {}
 if {[file exists $::env(DRC_FILE)]} {
   set file [open $::env(DRC_FILE)]
+  set sources ""
   while {[gets $file line] >= 0} {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
       lappend marker_boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
         [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+      if {[regexp {inst:u_bank[0-7]\M} $sources]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer eq "NULL"} {
+          error "eco_slew: marker on unknown layer $layer_name"
+        }
+        lappend bank_blockages [odb::dbObstruction_create $block $layer \
+          [expr {round($x0 * $dbu) - $bank_reach}] [expr {round($y0 * $dbu) - $bank_reach}] \
+          [expr {round($x1 * $dbu) + $bank_reach}] [expr {round($y1 * $dbu) + $bank_reach}]]
+        puts "eco: marker at a bank's edge ($sources) on $layer_name at ($x0, $y0): blocked for this route"
+      }
+      set sources ""
     }
   }
   close $file
@@ -237,3 +262,14 @@ proc write_clock_figures {file} {
 }
 source flow/bank/eco_route.tcl
 write_worst_paths $reports/${report_prefix}_worst.txt
+
+# The markers' blockages served this route only: the database and DEF are
+# written again without them.
+if {[llength $bank_blockages]} {
+  foreach blockage $bank_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  write_db $::env(STAGE_OUTPUT)
+  write_def [file rootname $::env(STAGE_OUTPUT)].def
+  puts "eco: [llength $bank_blockages] marker blockages removed and the database written again"
+}
