@@ -29,7 +29,7 @@ $(VIEWS_BAD):
 	mkdir -p $@
 
 views-checks: check-views-read-back check-views-pins check-views-liberty check-views-gds
-views-checks-bad: check-views-read-back-bad check-views-pins-bad check-views-liberty-bad check-views-gds-bad
+views-checks-bad: check-views-read-back-bad check-views-pins-bad check-views-liberty-bad check-views-gds-bad views-graded-bad views-flat-bad
 
 # Abstracts and netlist read back
 VIEWS_READ_BACK_LINES = ^(views_read_back|FAIL|Error|\[ERROR)
