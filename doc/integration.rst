@@ -49,19 +49,26 @@ Liberty models that passes through a macro is therefore an estimate.
 ``write_timing_model`` leaves the long-life derates out of every arc. A
 reader that applies the grade derates the models' delay arcs (clock to
 output, clock tree paths) as it derates any cell, early and late, but no
-derate reaches a setup or hold arc. The bank's models therefore take each
-setup and hold arc from flat timing of the routed bank at the grade of the
-model's corner, and keep the delay arcs as written: read the bank as a cell
-under the grade, with no extra derate on its checks. Against flat timing of
-the routed bank, bank-12's models so built differ by +2.9 ps at most at aged
-SS and -4.8 ps at FF, both on clock-to-output arcs read at the grade's late
-derate (``make check-views-liberty``; the setup and hold arcs are that flat
-timing's own figures).
+derate reaches a setup or hold arc. Both levels' models therefore take each
+setup and hold arc from flat timing of the routed level at the grade of the
+model's corner, and keep the delay arcs as written: read either level as a
+cell under the grade, with no extra derate on its checks.
 
-The top's models are written the same way as the bank's were before, and
-their setup and hold arcs leave the grade out: time paths into the unit's
-ports against flat timing, or keep the grade's share of the port paths as
-margin.
+- The bank's arcs come from a path search from each input port. Against flat
+  timing of the routed bank, bank-12's models so built differ by +2.9 ps at
+  most at aged SS and -4.8 ps at FF, both on clock-to-output arcs read at the
+  grade's late derate (``make check-views-liberty``; the setup and hold arcs
+  are that flat timing's own figures).
+- The top's arcs come from one timing update of the routed top, with the
+  banks as their graded views: each input port's required time, less the
+  clock's period, launch edge and uncertainty, gives its constraint
+  (``scripts/views_top_timing.tcl``). A port whose paths meet an exception,
+  another clock, a falling edge or a check other than a register's (the
+  pipelines' request valids reach clock-gate enables) is timed by a path
+  search instead, as in the bank. On top-22's layout the two methods agree
+  within 0.004 ps on every input at aged SS and FF, and the grade adds 17 to
+  56 ps to the ``clk_core`` setup arcs and 26 to 73 ps to their hold arcs at
+  aged SS.
 
 Clocks and port timing
 ----------------------
