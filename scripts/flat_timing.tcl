@@ -211,8 +211,23 @@ if {[llength $failures]} {
 }
 
 # Constraints
-# The tree is built, so the port budgets refer to the mean clock arrival as
-# in the sign-off. Here that mean also counts the banks' registers.
+# The tree is built, so the port budgets refer to the mean clock arrival.
+# The sign-off links each bank as its Liberty view, and at_mean_arrival
+# leaves hardened blocks out of that mean, so there it counts only the top's
+# registers. In sta it would count the banks' own registers as well and pick
+# an earlier reference (by 11.6 ps at aged SS on top-22). The register
+# search therefore skips the banks while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_with_banks
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [all_registers_with_banks {*}$args] {
+    if {![regexp {^u_bank[0-7]/} [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/kaolin_smu.sdc
 if {$extra_sdc ne ""} {
@@ -220,6 +235,19 @@ if {$extra_sdc ne ""} {
   read_sdc $extra_sdc
 }
 set_propagated_clock [all_clocks]
+
+# Port reference
+foreach clock {clk_core pclk} {
+  set reference [lindex [at_mean_arrival $clock] 3]
+  set name [get_full_name $reference]
+  set latency [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2}]
+  puts [format "port reference %s: %s, %.1f ps" $clock $name $latency]
+  if {[regexp {^u_bank[0-7]/} $name]} {
+    fail "port reference of $clock inside a bank ($name)"
+  }
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_with_banks ::sta::all_registers
 puts "constraints read, [elapsed]"
 
 # Clock sinks
