@@ -195,8 +195,7 @@ puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank out
 # (top-22: M2 at 13 nm where 18 are needed; top-23: an M6 via pad at 71 nm
 # from the obstruction, where its width asks for 72). For the route of this
 # stage only, such a marker's layer is blocked over the marker and 0.2 um
-# around it, so the net routed again takes another track or via place; the
-# blockage is removed before the database is written.
+# around it, so the net routed again takes another track or via place.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {1 * $dbu}]
 set bank_reach [expr {round(0.2 * $dbu)}]
@@ -263,13 +262,8 @@ proc write_clock_figures {file} {
 source flow/bank/eco_route.tcl
 write_worst_paths $reports/${report_prefix}_worst.txt
 
-# The markers' blockages served this route only: the database and DEF are
-# written again without them.
-if {[llength $bank_blockages]} {
-  foreach blockage $bank_blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  write_db $::env(STAGE_OUTPUT)
-  write_def [file rootname $::env(STAGE_OUTPUT)].def
-  puts "eco: [llength $bank_blockages] marker blockages removed and the database written again"
-}
+# The markers' blockages stay in the database as routing blockages, as the
+# route stage's keep-outs do; the GDS carries neither. The database is not
+# written again after the extraction, which drops the wires' patches: a
+# second write in top-23 lost 18,625 M2 minimum-area patches.
+puts "eco: [llength $bank_blockages] marker blockages left in the database"
