@@ -193,8 +193,8 @@ puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank out
 # A marker against a bank's obstruction is a wire or via pad that the router
 # set too near the bank's edge and kept there through every later session
 # (top-22: M2 at 13 nm where 18 are needed; top-23: an M6 via pad at 71 nm
-# from the obstruction, where its width asks for 72). For the route of this
-# stage only, such a marker's layer is blocked over the marker and 0.2 um
+# from the obstruction, where its width asks for 72). For this stage's
+# route, such a marker's layer is blocked over the marker and 0.2 um
 # around it, so the net routed again takes another track or via place.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {1 * $dbu}]
