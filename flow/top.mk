@@ -18,6 +18,10 @@ TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init 
 # estimate of the same outline and pins. TOP_BANK_VIEWS=placed takes the
 # placed bank's views and TOP_BANK_VIEWS=routed those of the routed bank
 # (make bank-views), both as they stand, without rebuilding the bank.
+# The hand-off views are always those of the top built against the routed bank.
+ifneq ($(filter views top-handoff,$(MAKECMDGOALS)),)
+TOP_BANK_VIEWS ?= routed
+endif
 TOP_BANK_VIEWS ?= estimate
 ifeq ($(TOP_BANK_VIEWS),placed)
 TOP_VIEWS := build/bank
