@@ -175,8 +175,9 @@ Repair and the clock trees took that to about 310,000 placed cells (8 x
 difference was mostly buffers: 9,067 of its 34,038 cells, 5,141 of them for
 hold, and 2,000 taps. Hold repair on each corner's sign-off view and chains
 ordered by clock gate bring the bank to 30,849 cells (5,876 buffers, 1,826 of
-them for hold, run bank-12) and the top to 39,311 (613 hold buffers, run
-top-22), so the unit has 8 x 30,849 + 39,311 = 286,103 placed cells. Beyond
+them for hold, run bank-12) and the top to 39,365 (539 hold buffers, run
+top-23 and the release run), so the unit has 8 x 30,849 + 39,365 = 286,157
+placed cells. Beyond
 the plan's 207,000 that is the bank's buffers and taps (about 6,500 a bank,
 52,000 in all), and at the top the slew repair of the long wires between the
 hub and the banks, the hub's delay chains (about 630 buffers), the taps of the
@@ -476,6 +477,16 @@ with its spacing. Usable tracks are what remains after a routing adjustment of
      - 644
      - 8 on M5
      - 477
+
+The banks' abstracts obstruct M1 to M6 up to their outlines, and a via on the
+first track outside an edge reaches across that edge's spacing with its
+enclosure on the layer beside it (an M2 pad 13 nm from ``u_bank4`` in top-22,
+an M6 pad 71 nm from it, where 72 nm are needed, in top-23). The route stage
+therefore blocks each layer's tracks that run within 60 nm outside a bank's
+edge (84 keep-outs, one track at each edge and layer, about one track of the
+1,111 on M3 in the spine at each of its two edges), and the slew stage blocks
+the layer of any marker left at a bank's edge, 0.2 um around it, before its
+route.
 
 We count the spine at its middle as if every hub register were on the far side.
 That bounds the crossing just north and just south of the hub, where each cut

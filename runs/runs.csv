@@ -44,3 +44,6 @@ bank-12,2026-12-25,smu_bank,sign-off (recorded),0.0013,0.0,0.0078,0,0,3913,30849
 top-21,2026-12-25,kaolin_smu,sign-off,0.0067,0.0,-0.0022,0,0,5118,39410,against bank-11 with graded views; hub chains set against the routed drift: hub 6.0 ps after the banks' flops; skew 78.4 ps insertion 586.7 ps; SIGNOFF FAIL on one slew pin (129.8 ps) and hold -2.2 ps at aged SS; flat SS hold -13.3 ps; trunk 54 off M6-M7
 top-22,2026-12-25,kaolin_smu,sign-off,0.0042,0.0,-0.0016,0,1,,39311,against bank-12 (scratch folders); slow hold repaired to 14 ps in ECO round one; hub 8.1 ps after the banks' flops; skew 84.1 ps insertion 592.8 ps; SIGNOFF FAIL on one slew pin (121.4 ps) one FF hold endpoint (-1.6 ps) and one M2 spacing at u_bank4; flat SS hold -4.2 ps (port path) FF -1.6 ps; trunk 117 off after route and 793 after the ECO stages
 top-22e,2026-12-25,kaolin_smu,scratch third ECO round and slew stage on top-22,0.0029,0.0,0.0025,0,1,,,ECO round three with FF hold to 3 ps then the slew stage; sign-off timing group passes (setup +2.9 ps hold +2.5 ps no slew pin over); routing check fails one M2 spacing at u_bank4 (net41670); flat FF passes; flat SS setup -0.3 ps on one endpoint hold +2.5 ps skew 84.0 ps insertion 592.7 ps
+top-23a,2026-12-26,kaolin_smu,sign-off (stopped in its DRC and mutant checks),,,,0,,,39365,against bank-12 with keep-outs on M2-M6 tracks within 60 nm of each bank's edge; the slew stage blocked the one marker's layer and wrote the database again after the extraction; lost wire patches failed the sign-off's routing (minimum area and corner spacing) and LVS (7 wires); all else passed
+top-23,2026-12-26,kaolin_smu,sign-off,0.0007,0.0,0.0055,0,0,5116,39365,top-23a's slew stage again with the blockage left in the database and no write after the extraction; SIGNOFF FAIL on the record alone (cell area against top-18's); 29 checks pass; hub 11.6 ps after the banks' flops; trunk 172 off M6-M7; figures recorded
+release-1.0,2026-12-26,both,make signoff and make views from an empty build folder,0.0007,0.0,0.0055,0,0,5116,39365,bank SIGNOFF PASS (= bank-12) and top SIGNOFF PASS (= top-23) byte for byte; own checks pass except trunk layers (bank 4 top 172) and flat timing at aged SS (setup -0.9 ps on one endpoint); views and views checks pass

@@ -8,95 +8,84 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-22.png)
+![routed top](runs/top-23.png)
 
-The routed top of run top-22 (not signed off, see Status): the eight banks in
-two columns, the west column mirrored so that every bank's pin edge faces the
-40 um spine, which holds the top logic and the clock trunk, and the pipeline
-pins on the west edge, with their buffers and repeaters in the strip's rows
-beside them. The last signed-off top, top-18, is in `runs/top-18.png`. The
-routed bank of run bank-12, with its eight macros as two mirrored pairs on
-the east, is in `runs/bank-12.png`.
+The routed top of release 1.0 (run release-1.0, the same layout as run
+top-23): the eight banks in two columns, the west column mirrored so that
+every bank's pin edge faces the 40 um spine, which holds the top logic and
+the clock trunk, and the pipeline pins on the west edge, with their buffers
+and repeaters in the strip's rows beside them. The routed bank of the same
+run (bank-12's layout) is in `runs/bank-12.png`.
 
 ## Status
 
-The bank is signed off; the top, rebuilt against it, is not: after a
-scratch third ECO round one router marker at a bank edge and 0.3 ps of flat
-setup remain. Release 1.0 is not made.
+Release 1.0 (git tag `release-1.0`): both levels are signed off (SIGNOFF
+PASS) from one `make signoff` in a clean checkout and an empty build folder,
+run release-1.0 (`runs/release-1.0.rst`), made at commit ce7bfc6; the
+commits after it, up to the tag, add records and documents only. Two of the
+project's own checks fail, and are listed under Open: the clock trunks'
+layers at both levels, and flat timing across the hierarchy at aged SS, one
+endpoint at -0.9 ps.
 
-- `smu_bank`: SIGNOFF PASS in run bank-12 (the committed flow at f68714e,
-  built in a scratch folder from bank-11's placement; figures recorded in
-  `runs/signoff.csv` at 26474c4), 28 checks, DRC and LVS among them: setup
-  +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW. Its own checks
-  pass (clock-pin slew 50.4 ps, SLVT share, scan shift and floorplan on the
-  placed bank) except the trunk layers, now 4 wires and vias off M5 and M6 on
-  one net (bank-11: 43). Its Liberty views carry the long-life grade in their
-  setup and hold arcs and agree with flat timing of the routed bank within
-  4.8 ps (`check-views-liberty`).
-- `kaolin_smu`: run top-22, rebuilt from synthesis against bank-12 (commits
-  2024c6f to the route stage, 8f4600e for the ECO stages), is not signed
-  off. Its sign-off failed one slew pin (121.4 ps against 120), hold at FF on
-  one endpoint (-1.6 ps) and one M2 spacing at the edge of `u_bank4`; setup
-  (+4.2 ps), the slow corner's hold, DRC, LVS, IR, clocks, power and every
-  function check passed. A scratch third ECO round on that layout (top-22e,
-  FF hold to 3 ps, then the slew stage) passes the sign-off's timing group
-  (setup +2.9 ps, hold +2.5 ps, no slew pin over), but the router kept the
-  M2 spacing, and its other groups were not run. The flow now gives round
-  two that margin; no run has built it yet. The hub's clock lands 6 to 8 ps
-  after the banks' on the routed layout (top-20: 33 ps), so skew across the
-  hierarchy (84.0 ps) and insertion (592.7 ps) are within their limits. Flat
-  timing of top-22e passes at FF and fails at aged SS on one endpoint, setup
-  -0.3 ps from a bank's response valid into a pipeline's response register.
-  Run top-21, the same flow against bank-11, failed its sign-off on one slew
-  pin and -2.2 ps of hold at aged SS. The last top that signed off is top-18
-  (SIGNOFF PASS, layout from commit 193f782), against the earlier bank-9; it
-  does not match the bank that the flow now builds.
-- The last `make signoff` from a clean checkout is run clean-1 (bank-11 and
-  top-20 rebuilt byte for byte); no clean run has been made of bank-12 and
-  top-22.
+- `smu_bank`: SIGNOFF PASS, 28 checks, DRC and LVS among them: setup
+  +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW, IR drop VSS 0.37%.
+  The layout equals bank-12's byte for byte (final DEF and netlist; the
+  extraction and GDS but for their dates). Its own checks pass except the
+  trunk layers (4 wires and vias off M5 and M6 on one net).
+- `kaolin_smu`: SIGNOFF PASS, 29 checks, DRC, LVS and routing among them:
+  setup +0.7 ps at aged SS (a bank's scan output to the `scan_out[13]` port),
+  hold +5.5 ps at FF, no data pin over 120 ps (worst 119.9 ps), power
+  114.9 mW with the eight banks, IR drop VDD 1.29% and VSS 1.17%. The layout
+  equals top-23's byte for byte. Its own checks pass except the trunk layers
+  (172 wires and vias off M6 and M7) and flat timing at aged SS.
+- Both levels' hand-off views (`make views`) were built from the signed-off
+  layouts, with the long-life grade in both levels' Liberty setup and hold
+  arcs, and every check of `make views-checks` passed on them.
 
 The figures come from the runs in `runs/` (table `runs/runs.csv`, sign-off
 figures in `runs/signoff.csv`) and the sign-off's function checks, at the
 commits named. The specification is in `doc/interface.rst` (ports,
 registers, outcomes) and `doc/plan.rst` (floorplan, clocks, budgets), the
-review findings in `doc/design_review.rst`, and the models in
-`doc/models.rst`.
+integration notes in `doc/integration.rst`, the review findings in
+`doc/design_review.rst`, and the models in `doc/models.rst`.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | bank-12, f68714e |
-| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | bank-12, f68714e |
-| bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12, f68714e |
-| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | `check-clock-slew-bank` on bank-12 |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | bank-12, f68714e |
-| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12, f68714e |
-| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | bank-12, f68714e |
-| bank power at aged SS, sustained workload | | 12.9 mW | bank-12, f68714e |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (bank-11: 43) (open) | `check-trunk-bank` on bank-12 |
-| top placed timing at aged SS | WNS no worse than -59 ps | WNS +95 ps, TNS 0, hold +40 ps (ideal clocks, placed bank views) | top-9, 7e818d9 |
-| top sign-off | SIGNOFF PASS | top-22 against bank-12: FAIL on one slew pin, one FF hold endpoint and one M2 spacing (open); top-18 against bank-9: PASS | top-22, 8f4600e; top-18, 193f782 |
-| top setup at aged SS, hold | 0 ps | top-22: +4.2 ps; hold +3.5 ps at aged SS, -1.6 ps at FF on one endpoint (open); top-22e: +2.9 ps, +2.5 ps | top-22 sign-off; top-22e timing group |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 84.0 ps, 592.7 ps (top-20: 121.6 ps, 629.2 ps) | `check-flat-timing` on top-22e and bank-12 |
-| flat timing across the hierarchy | setup, hold at aged SS and FF | top-22e: setup -0.3 ps at aged SS on one endpoint (open), hold +2.5 ps at both corners; top-22: hold -4.2 ps at aged SS, -1.6 ps at FF | `check-flat-timing` on top-22e, top-22 and bank-12 |
-| top global route | no overflow | 0 overflow | top-22 |
-| top detailed route | 0 markers | top-22: 0 in the flow, one M2 spacing at a bank edge in the sign-off (open) | top-22 |
-| top power at aged SS, sustained workload | | 115.1 mW, the eight banks included | top-18, 193f782 |
-| top clock-pin slew, every corner and mode | 60 ps | 56.4 ps at aged SS, 51.8 ps at TT, 50.7 ps at FF | `check-clock-slew-top` on top-18 |
-| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.5 um (top-17: 80.1 um) | `check-top-floorplan` on top-18 |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | top-18, 193f782 |
-| IR drop of both levels summed | 2.5% per rail | VDD 1.53%, VSS 1.54% | `check-ir-sum` on top-18 and bank-9 |
-| top trunk on M6 and M7 | every segment | top-21: 54 after route and ECO; top-22: 117 after route, 793 after its ECO stages (open) | `check-trunk-top` on top-21 and top-22 |
-| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, d5c28af |
-| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, d5c28af |
-| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, d5c28af |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | bank-8, acef2bc |
-| top cells after synthesis | about 15,000 (size check 45,000) | 18,453 (including 1,232 buffers), 6,332 flops | top-9, 7e818d9 |
-| bank starting utilization | 53% | 52.6% | `bank-check-floorplan` on bank-11 and bank-12 (same placement) |
-| SLVT share | at most 32% | bank 0.29%, top 0.2% (top-22 cell report), both routed | `check-slvt-bank` on bank-12, top-22 report |
-| scan chains | at most 500 flops, every chain shifts | bank 12 of 323/324; top 113 chains pass (top chains 385/386, pclk 170) | `check-scan-bank` on bank-11, `check-scan-top` on top-18 |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 30 and 19 at --seed 2; 29 and 20 at --seed 3 | sign-off mutants, acef2bc and ab52e15 |
-| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | sign-off mutants, 4ff07fb and later |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | sign-off coverage, d5c28af |
+| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | release-1.0 |
+| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.0 |
+| bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12 (same layout) |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | release-1.0, `check-clock-slew-bank` |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.0 |
+| bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
+| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.0 |
+| bank power at aged SS, sustained workload | | 12.9 mW | release-1.0 |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (open) | release-1.0, `check-trunk-bank` |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks, DRC, LVS and routing included | release-1.0 |
+| top setup at aged SS, hold at FF | 0 ps | +0.7 ps, +5.5 ps (hold at aged SS +13.0 ps) | release-1.0 |
+| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.0 |
+| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.0 |
+| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps at aged SS, 49.7 ps at TT, 48.2 ps at FF | release-1.0, `check-clock-slew-top` |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF: 43.3 ps, 330.9 ps) | release-1.0, `check-flat-timing` |
+| flat timing across the hierarchy | setup, hold at aged SS and FF | aged SS: setup -0.9 ps on one endpoint (open), hold +7.4 ps; FF: pass, hold +5.5 ps | release-1.0, `check-flat-timing` |
+| top global route | no overflow | 0 overflow | top-23 (same layout) |
+| top detailed route | 0 markers | 0 after the slew stage; sign-off routing check passes | release-1.0 |
+| top power at aged SS, sustained workload | | 114.9 mW, the eight banks included | release-1.0 |
+| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.0, `check-top-floorplan` |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.0 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.0, `check-ir-sum` |
+| top trunk on M6 and M7 | every segment | 172 wires and vias off them (open; best 54 in top-21) | release-1.0, `check-trunk-top` |
+| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.0 sign-off |
+| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.0 sign-off |
+| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.0 sign-off |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.0 |
+| top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (the sign-off's count), 6,332 flops | release-1.0 |
+| placed cells, both levels | (plan's estimate about 207,000) | 8 x 30,849 + 39,365 = 286,157 | bank-12, top-23 (same layouts) |
+| bank starting utilization | 53% | 52.6% | release-1.0, `bank-check-floorplan` |
+| SLVT share | at most 32% | bank 0.29%, top 0.36%, both routed | release-1.0, `check-slvt-bank`, `check-slvt-top` |
+| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops; top 113 chains, 37,428 flops | release-1.0, `check-scan-bank`, `check-scan-top` |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.0); 30 and 19 at --seed 2; 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.0 sign-off; sign-off mutants at other seeds |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.0); 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | release-1.0 sign-off; sign-off mutants at other seeds, 4ff07fb and later |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.0 sign-off |
 
 Figures that pass through the register file rest on its typical-only view,
 derated, so they are estimates.
@@ -104,8 +93,8 @@ derated, so they are estimates.
 ## RTL freeze and outlines
 
 The RTL is frozen at commit 86a3a7f, its last change. This pass's runs called
-for no change to it: the bank signs off, and the top's remaining work is in
-its layout. The outlines are fixed from the runs so that they can join the
+for no change to it: both levels sign off, and the remaining misses are in
+the layout and the flow. The outlines are fixed from the runs so that they can join the
 limits:
 
 | level | width | height | area |
@@ -118,40 +107,40 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Top sign-off (top-22): one slew pin at 121.4 ps, hold -1.6 ps at FF on
-  one endpoint between two collectors, and one M2 spacing between `net41670`
-  and the edge of `u_bank4`. A scratch third ECO round (top-22e) mended the
-  first two (FF hold to 3 ps, which round two of the flow now does) but the
-  router kept the spacing through two sessions, and its flat timing reads
-  -0.3 ps of setup at aged SS on one bank-to-pipeline response path. The
-  hub's delay chains, set against the routed drift fitted on top-20
-  (`TOP_HUB_DRIFT`), bring the hub within 6 to 8 ps of the banks (runs
-  top-21, top-22). Next: the flow run through with round two's margin, and
-  the spacing at the bank edge traced (a pin's access beside the bank's
-  obstruction).
-- Flat timing at aged SS reads the input delay of the scan-in ports from a
-  clock latency 11 ps lower than the sign-off does (run top-21), so a port
-  path that passes the sign-off fails there (-4.2 ps in top-22). Not traced.
+- Flat timing at aged SS (`make check-flat-timing` on the release layouts)
+  fails on one endpoint: setup -0.9 ps from a register in `u_bank1` through
+  its `scan_out[1]` to the port `scan_out[13]` (function mode, 470 ps
+  output budget). The sign-off, which times the bank by its Liberty view,
+  reads +0.7 ps on the same path; the view's clock-to-output arcs at aged SS
+  lie within -1.0 to +2.9 ps of flat timing (`make check-views-liberty`). The
+  flow's slew stage read this path at +8.7 ps: its session, with both
+  corners loaded, took `gen_pipe[1].u_ingress.entries[178]_reg` as the port
+  budget's reference (late arrival 565.0 ps at aged SS), 8.1 ps after the
+  sign-off's (`entries[74]_reg` of a collector, 556.9 ps), since
+  `at_mean_arrival` picks the register nearest the mean at every loaded
+  corner; so repair left the path short of its 5 ps margin. Next: judge
+  port paths in the ECO rounds against the slow corner's own reference. FF
+  passes.
 - Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
-  (bank-12, against 43 in bank-11, since the macro gates' tap buffers are now
-  placed in the tree stage). At the top, top-21 left 54 off M6 and M7 and
-  top-22 117 after its route stage and 793 after its ECO stages, whose first
-  round stopped once on DRT-1231 and routed again. The detailed router has no
-  layer bound for one net, and limiting its layers to the trunk's cannot
-  reach the M1 pins (DRT-0255, run trunk-1).
-- Hand-off timing views: the bank's views now take their setup and hold arcs
-  from flat timing of the routed bank at the grade (within 4.8 ps of flat
-  timing, `make check-views-liberty`). The top's views are written as before,
-  without the grade in their setup and hold arcs: a first port-timing run of
-  the flat top took over 30 minutes a corner on one thread and was stopped.
+  (bank-12's layout, against 43 in bank-11). At the top the release layout
+  leaves 172 off M6 and M7, all after the route stage (top-21: 54, the best;
+  top-22: 117 after route and 793 after its ECO stages). The detailed router
+  has no layer bound for one net, and limiting its layers to the trunk's
+  cannot reach the M1 pins (DRT-0255, run trunk-1). Both rows stay in
+  `signoff/pending` with their best figures.
 - Mutant survivors of other draws: three of the top's (a bank response slot
   and a stage-E valid held through reset, a pipeline's bank counter
   incremented during reset) are proved equivalent to the design under the
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- Release 1.0 is not made, because the top is not signed off, and no clean
-  `make signoff` has been run since clean-1.
+- Weaknesses seen and not settled: from `scan_in[19]` into `u_bank1` the
+  sign-off reads 49.3 ps of setup at the bank view's pin where flat timing
+  reads 31.0 ps from the same reference (top-22's layout; either the view's
+  check at that pin is optimistic or the two are different paths, not
+  traced); flat timing finds the banks by their instance names when it leaves
+  them out of the port reference, and relies on the sign-off's helper calling
+  `sta::all_registers`.
 
 ## Build and test
 
@@ -187,7 +176,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode at aged SS |
 | `make own-checks`, `make own-checks-bad` | trunk layers, clock-pin slew, summed IR drop and the top floorplan, and each on a bad input, where it must fail |
 | `make check-flat-timing`, `check-scan-top` | flat timing across the hierarchy, and the top's scan shift (each with a `-bad` twin) |
-| `make views-checks`, `make views-checks-bad` | the hand-off views read back as integration reads them: abstracts and netlist linked, pin sides and order from the LEF, the bank's Liberty against flat timing, GDS top cell and instances |
+| `make views-checks`, `make views-checks-bad` | the hand-off views read back as integration reads them: abstracts and netlist linked, pin sides and order from the LEF, the bank's Liberty against flat timing, GDS top cell and instances; the bad twins also feed the top's grading a table without a port, one with a wrong clock, and constraints it cannot read |
 | `make proofs`, `make proofs-bad` | equivalence proofs on z3 of the mutant survivors that no port shows, and the short-reset control that must fail (outside CI, about 40 minutes) |
 
 `build/` is where every result goes; make it a link to a folder outside the
