@@ -120,8 +120,10 @@ Results
 Why the two own checks fail, and what limits them, is in the README's Open
 list: the trunk layers because the detailed router has no layer bound for
 one net and other nets' routes move trunk wires; the flat setup miss because
-the flow's slew stage, with both corners loaded, took a port reference
-8.1 ps later than the sign-off's and so read the path at +8.7 ps.
+the flow's reports after the ECO rounds and the slew stage, with both
+corners loaded, took a port reference 8.1 ps later than the sign-off's and
+so read the path at +7.8 to +8.7 ps (the repair session itself was not
+traced).
 
 Wall-clock time
 ---------------

@@ -113,13 +113,15 @@ the floorplan of top-13, which places the bank at that size.
   output budget). The sign-off, which times the bank by its Liberty view,
   reads +0.7 ps on the same path; the view's clock-to-output arcs at aged SS
   lie within -1.0 to +2.9 ps of flat timing (`make check-views-liberty`). The
-  flow's slew stage read this path at +8.7 ps: its session, with both
-  corners loaded, took `gen_pipe[1].u_ingress.entries[178]_reg` as the port
-  budget's reference (late arrival 565.0 ps at aged SS), 8.1 ps after the
-  sign-off's (`entries[74]_reg` of a collector, 556.9 ps), since
-  `at_mean_arrival` picks the register nearest the mean at every loaded
-  corner; so repair left the path short of its 5 ps margin. Next: judge
-  port paths in the ECO rounds against the slow corner's own reference. FF
+  flow's reports after each ECO round and the slew stage read this path at
+  +7.8 to +8.7 ps. Their sessions, with both corners loaded, count the port
+  budget from a register 7 to 8 ps later than the sign-off's at aged SS (the
+  slew stage's `gen_pipe[1].u_ingress.entries[178]_reg` at 565.0 ps, against
+  a collector's `entries[74]_reg` at 556.9 ps), since `at_mean_arrival`
+  picks the register nearest the mean at every loaded corner. Repair left
+  the path short of its 5 ps margin, so it presumably judged the path the
+  same way; its own session was not traced. Next: judge port paths in the
+  ECO rounds against the slow corner's own reference. FF
   passes.
 - Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
   (bank-12's layout, against 43 in bank-11). At the top the release layout
