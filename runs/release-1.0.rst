@@ -120,10 +120,13 @@ Results
 Why the two own checks fail, and what limits them, is in the README's Open
 list: the trunk layers because the detailed router has no layer bound for
 one net and other nets' routes move trunk wires; the flat setup miss because
-the flow's reports after the ECO rounds and the slew stage, with both
-corners loaded, took a port reference 8.1 ps later than the sign-off's and
-so read the path at +7.8 to +8.7 ps (the repair session itself was not
-traced).
+the flow's route and ECO sessions read the SDC before the extraction, so
+that ``at_mean_arrival`` chose the port budget's reference from latencies
+without parasitics (``gen_pipe[1].u_ingress.entries[178]_reg``); with it the
+ECO reports read the path at +7.8 to +8.7 ps and repair never saw it short of
+its 5 ps margin. A scratch session on the final layout with both corners
+loaded read the path at +8.7 ps with the SDC first and at -0.65 ps with the
+extraction first (reference ``gen_pipe[2].u_collector.after_last[0]_reg``).
 
 Wall-clock time
 ---------------

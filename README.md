@@ -114,15 +114,17 @@ the floorplan of top-13, which places the bank at that size.
   reads +0.7 ps on the same path; the view's clock-to-output arcs at aged SS
   lie within -1.0 to +2.9 ps of flat timing (`make check-views-liberty`). The
   flow's reports after each ECO round and the slew stage read this path at
-  +7.8 to +8.7 ps. Their sessions, with both corners loaded, count the port
-  budget from a register 7 to 8 ps later than the sign-off's at aged SS (the
-  slew stage's `gen_pipe[1].u_ingress.entries[178]_reg` at 565.0 ps, against
-  a collector's `entries[74]_reg` at 556.9 ps), since `at_mean_arrival`
-  picks the register nearest the mean at every loaded corner. Repair left
-  the path short of its 5 ps margin, so it presumably judged the path the
-  same way; its own session was not traced. Next: judge port paths in the
-  ECO rounds against the slow corner's own reference. FF
-  passes.
+  +7.8 to +8.7 ps, because their sessions read the SDC before the
+  extraction: `at_mean_arrival` then picks the port budget's reference
+  register from latencies without parasitics. On the final layout, a session
+  with both corners that reads the SDC first takes
+  `gen_pipe[1].u_ingress.entries[178]_reg` and reads the path at +8.7 ps;
+  the same session reading the extraction first takes
+  `gen_pipe[2].u_collector.after_last[0]_reg` and reads -0.65 ps (the
+  sign-off, one corner a session, takes a collector's `entries[74]_reg` and
+  reads +0.7 ps). So repair never saw the path short of its 5 ps margin.
+  Next: the route and ECO sessions read the extraction before the SDC, then
+  the ECO rounds and the slew stage again. FF passes.
 - Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
   (bank-12's layout, against 43 in bank-11). At the top the release layout
   leaves 172 off M6 and M7, all after the route stage (top-21: 54, the best;
