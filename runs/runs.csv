@@ -47,3 +47,4 @@ top-22e,2026-12-25,kaolin_smu,scratch third ECO round and slew stage on top-22,0
 top-23a,2026-12-26,kaolin_smu,sign-off (stopped in its DRC and mutant checks),,,,0,,,39365,against bank-12 with keep-outs on M2-M6 tracks within 60 nm of each bank's edge; the slew stage blocked the one marker's layer and wrote the database again after the extraction; lost wire patches failed the sign-off's routing (minimum area and corner spacing) and LVS (7 wires); all else passed
 top-23,2026-12-26,kaolin_smu,sign-off,0.0007,0.0,0.0055,0,0,5116,39365,top-23a's slew stage again with the blockage left in the database and no write after the extraction; SIGNOFF FAIL on the record alone (cell area against top-18's); 29 checks pass; hub 11.6 ps after the banks' flops; trunk 172 off M6-M7; figures recorded
 release-1.0,2026-12-26,both,make signoff and make views from an empty build folder,0.0007,0.0,0.0055,0,0,5116,39365,bank SIGNOFF PASS (= bank-12) and top SIGNOFF PASS (= top-23) byte for byte; own checks pass except trunk layers (bank 4 top 172) and flat timing at aged SS (setup -0.9 ps on one endpoint); views and views checks pass
+order-1,2026-12-26,kaolin_smu,scratch ECO round two and slew stage on top-23's round one,0.0071,0.0,0.0055,,0,,,ECO sessions read the extraction before the SDC so the port reference is chosen with parasitics: round two saw -0.5 ps (top-23: +7.8) and repaired to +5.7; sign-off timing group passes (setup +7.1 ps hold +5.5 ps); flat SS passes (setup +1.3 ps crossing +5.6 ps hold +7.4 ps)

@@ -7,6 +7,13 @@ source flow/common/hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+# The extraction comes before the SDC: at_mean_arrival picks the port
+# budgets' reference register from the latencies that the session has when
+# the SDC is read. Read before the extraction it took a register 8 ps later
+# than the sign-off's at aged SS on top-23, and repair read a port path at
+# +8.7 ps that the sign-off put at +0.7 ps and flat timing at -0.9 ps.
+read_spef -corner slow $::env(SPEF_FILE)
+read_spef -corner fast $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)
 source $rc_script
 set_wire_rc -clock -layer $::env(TRUNK_LAYER)
