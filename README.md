@@ -22,7 +22,11 @@ run (bank-12's layout) is in `runs/bank-12.png`.
 Release 1.0 (git tag `release-1.0`): both levels are signed off (SIGNOFF
 PASS) from one `make signoff` in a clean checkout and an empty build folder,
 run release-1.0 (`runs/release-1.0.rst`), made at commit ce7bfc6; the
-commits after it, up to the tag, add records and documents only. Two of the
+commits after it, up to the tag, add records and documents only. After the
+tag, commit 1f061c2 changed the top's ECO rounds and slew stage (they read
+the extraction before the SDC); a scratch run of them on the release layout
+(order-1) closes the flat-timing miss below, but no full run has built that
+flow yet, so release 1.0's layouts and figures stand as recorded. Two of the
 project's own checks fail, and are listed under Open: the clock trunks'
 layers at both levels, and flat timing across the hierarchy at aged SS, one
 endpoint at -0.9 ps.
@@ -123,8 +127,13 @@ the floorplan of top-13, which places the bank at that size.
   `gen_pipe[2].u_collector.after_last[0]_reg` and reads -0.65 ps (the
   sign-off, one corner a session, takes a collector's `entries[74]_reg` and
   reads +0.7 ps). So repair never saw the path short of its 5 ps margin.
-  Next: the route and ECO sessions read the extraction before the SDC, then
-  the ECO rounds and the slew stage again. FF passes.
+  FF passes. The ECO rounds and the slew stage now read the extraction
+  first (1f061c2). Run order-1, a scratch run of round two and the slew
+  stage from the release layout's round one, repaired the path: the
+  sign-off's timing group passes (setup +7.1 ps, hold +5.5 ps) and flat
+  timing at aged SS passes (setup +1.3 ps, +5.6 ps across the hierarchy,
+  hold +7.4 ps). Next: the top rebuilt by the flow at 1f061c2, signed off,
+  and a new clean `make signoff`.
 - Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
   (bank-12's layout, against 43 in bank-11). At the top the release layout
   leaves 172 off M6 and M7, all after the route stage (top-21: 54, the best;
