@@ -124,6 +124,10 @@ TOP_ROUTE_SETUP_MARGIN := 20
 TOP_ROUTE_SLEW_MARGIN := 20
 # Extracted parasitics leave the ECO within a few ps of sign-off.
 TOP_ECO_SETUP_MARGIN := 5
+# Extra setup uncertainty (ps) at the banks' clock pins in the ECO rounds:
+# the bank view's setup figures are taken at an ideal pin transition, and
+# flat timing read the bank inputs up to 23 ps worse (flow/top/eco.tcl).
+TOP_ECO_BANK_INPUT_MARGIN := 20
 # Clock drivers go up a step where a load is over this (ps) on extracted
 # wires, a little under the 60 ps limit.
 TOP_ECO_CLOCK_SLEW := 55
@@ -279,9 +283,9 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 # top-22's last 1.6 ps at FF, and a third round to 3 ps closed it.
 TOP_ECO_FAST_HOLD_MARGIN := 3
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
-  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
+  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) bank_input=$(TOP_ECO_BANK_INPUT_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
 TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
-TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
+TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) BANK_INPUT_MARGIN=$(TOP_ECO_BANK_INPUT_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
 	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS) hold=slow

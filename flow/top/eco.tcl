@@ -20,6 +20,35 @@ set ::clock_tree_built 1
 read_spef -corner slow $::env(SPEF_FILE)
 read_spef -corner fast $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)
+
+# Setup margin at the bank inputs
+# The bank's Liberty view gives each input one setup figure, taken at an
+# ideal transition on the pin, while the top drives the pins at 20 to 90 ps
+# and the bank's first cell is slower for it. On the release 1.0 layout,
+# flat timing read every one of the 3,304 bank input endpoints but one 5 to
+# 23 ps below the sign-off's figure on the view (mean 13.7 ps; top-24 then
+# missed flat setup by 2.4 ps at scan_in[7] into u_bank0, read +7.0 ps here).
+# The ECO rounds therefore add BANK_INPUT_MARGIN to the setup uncertainty at
+# each bank's clock pin, which is the clock pin of every check at its
+# inputs. A pin's uncertainty replaces the clock's, setup and hold (a
+# scratch session on the release layout read a bank input's hold 8 ps better
+# with a setup figure alone on the pin), so both are set there, the setup
+# one the clock's plus the margin. Sign-off and the hand-off constraints
+# carry no such margin.
+set sdc_text [read [set sdc_file [open $::env(SDC_FILE)]]]
+close $sdc_file
+foreach check {setup hold} {
+  if {![regexp -line "^set_clock_uncertainty -$check (\[0-9.\]+) \\\[get_clocks clk_core\\\]\$" $sdc_text -> uncertainty($check)]} {
+    error "eco: no $check uncertainty of clk_core found in $::env(SDC_FILE)"
+  }
+}
+set bank_clock_pins [get_pins u_bank*/clk_core]
+if {[llength $bank_clock_pins] != 8} {
+  error "eco: [llength $bank_clock_pins] bank clock pins found, not 8"
+}
+set_clock_uncertainty -setup [expr {$uncertainty(setup) + $::env(BANK_INPUT_MARGIN)}] $bank_clock_pins
+set_clock_uncertainty -hold $uncertainty(hold) $bank_clock_pins
+puts "eco: uncertainty at the 8 bank clock pins [expr {$uncertainty(setup) + $::env(BANK_INPUT_MARGIN)}] ps setup, $uncertainty(hold) ps hold"
 source $rc_script
 set_wire_rc -clock -layer $::env(TRUNK_LAYER)
 
