@@ -70,6 +70,23 @@ cell under the grade, with no extra derate on its checks.
   56 ps to the ``clk_core`` setup arcs and 26 to 73 ps to their hold arcs at
   aged SS.
 
+Each setup and hold arc of either level is one figure, timed with an ideal
+transition at the input pin. A driver that delivers a slower transition
+makes the level's first cell slower, so the setup arc reads optimistic by
+that cell's extra delay and the hold arc pessimistic. At the bank this is
+measured: on the release 1.0 layout, flat timing read all 3,304 bank input
+endpoints but one 5 to 22.7 ps below the top's sign-off on the bank's model
+(13.7 ps on average; run top-24). The top's ECO rounds therefore carry 20 ps
+of extra setup uncertainty at the banks' clock pins, and the flat timing
+check (``make check-flat-timing``) times those paths through the bank's own
+netlist. At the top's input ports the same holds: on the release 1.0
+layout, timed as the top's models are written (no driving cell) and then
+with every input at 40 ps and at 80 ps of transition, the 522 inputs that
+reach a register lost 12.9 ps of setup on average (14.0 ps at most) at
+40 ps and 21.4 ps (26.6 ps) at 80 ps (run top-24, a scratch session at aged
+SS). Keep that margin on the unit's inputs for the transition that the
+chip's drivers give.
+
 Clocks and port timing
 ----------------------
 

@@ -82,3 +82,15 @@ uncertainty replaces the clock's, and with a setup figure alone the hold
 check there lost its 8 ps). Sign-off and the hand-off constraints carry no
 such margin. Views whose setup figures follow the pin's transition would
 remove the cause; that is not done.
+
+The top's own inputs
+--------------------
+
+The top's Liberty views are graded the same way, with an ideal transition
+at each input port. A scratch session on the release 1.0 layout (the
+sign-off's netlist and extraction at aged SS, the constraints read as the
+views are written, without a driving cell) took the worst setup slack from
+each input port, then again with every input at 40 ps and at 80 ps of
+transition: the 522 inputs that reach a register lost 12.9 ps on average
+and 14.0 ps at most (``scan_in[98]``) at 40 ps, and 21.4 ps and 26.6 ps
+(``scan_in[112]``) at 80 ps. The integration notes give these figures.
