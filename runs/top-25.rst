@@ -13,7 +13,7 @@ Flow
 ----
 
 - Round one: uncertainty at the eight bank clock pins 55 ps setup, 8 ps
-  hold; 219 new or resized cells (top-24: the same count), 428 nets routed
+  hold; 219 new or resized cells, 428 nets routed
   again. After the repair, the worst path that sign-off also times read
   +5.1 ps with the margin (``scan_in[13]`` into ``u_bank1/scan_in[1]``);
   the flow-only ``scan_en`` bound to the ``pclk`` scan enables -28.2 ps, as
