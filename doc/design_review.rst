@@ -14,8 +14,8 @@ that the repository uses for it. That is one of the following:
   sign-off's bench check runs each of them on the RTL, and its gatesim check
   runs each on the synthesized and the final netlist.
 - A check of the sign-off, in the runs that gave SIGNOFF PASS (bank-8,
-  bank-9, bank-11, bank-12 and release-1.0 for the bank, top-18 and
-  release-1.0 for the top).
+  bank-9, bank-11, bank-12, release-1.0 and release-1.1 for the bank,
+  top-18, release-1.0 and release-1.1 for the top).
 - One of the project's own checks, by its make target, on those layouts.
 - One of the two Murphi models of ``make model``, whose results are given in
   Reference model and Murphi models, section Results.
@@ -23,13 +23,12 @@ that the repository uses for it. That is one of the following:
 
 Every test and check named here passed at its latest run, and every flow
 run named shows what its row says. For this revision the release run
-release-1.0 ran every sign-off check of both levels (the lock check in the
-clean clone aside, which CI runs) on the current RTL and layouts, and each
-passed; it also ran the project's own checks. A fix that nothing shows yet
-is marked "open:" with the reason, and at present no row is open. Two of the
-project's own checks fail in that run (the trunk layers at both levels, and
-flat timing across the hierarchy at aged SS on one endpoint), and neither is
-the test of a row below.
+release-1.1 ran every sign-off check of both levels, the lock check
+included, on the current RTL and layouts, and each passed; it also ran the
+project's own checks. A fix that nothing shows yet is marked "open:" with
+the reason, and at present no row is open. One of the project's own checks
+fails in that run (the trunk layers at both levels), and it is the test of
+no row below.
 
 .. list-table::
    :header-rows: 1

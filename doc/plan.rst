@@ -175,8 +175,8 @@ Repair and the clock trees took that to about 310,000 placed cells (8 x
 difference was mostly buffers: 9,067 of its 34,038 cells, 5,141 of them for
 hold, and 2,000 taps. Hold repair on each corner's sign-off view and chains
 ordered by clock gate bring the bank to 30,849 cells (5,876 buffers, 1,826 of
-them for hold, run bank-12) and the top to 39,365 (539 hold buffers, run
-top-23 and the release run), so the unit has 8 x 30,849 + 39,365 = 286,157
+them for hold, run bank-12) and the top to 39,372 (543 hold buffers, run
+top-25 and release 1.1), so the unit has 8 x 30,849 + 39,372 = 286,164
 placed cells. Beyond
 the plan's 207,000 that is the bank's buffers and taps (about 6,500 a bank,
 52,000 in all), and at the top the slew repair of the long wires between the

@@ -8,10 +8,10 @@ programs, loaded over APB, say what a request does to its entry. It is built
 on ASAP7 for `clk_core` at 850 MHz (1.176 ns) under a long-life grade (cell
 delays 1.134 times late at SS).
 
-![routed top](runs/top-23.png)
+![routed top](runs/top-25.png)
 
-The routed top of release 1.0 (run release-1.0, the same layout as run
-top-23): the eight banks in two columns, the west column mirrored so that
+The routed top of release 1.1 (run release-1.1, the same layout as run
+top-25): the eight banks in two columns, the west column mirrored so that
 every bank's pin edge faces the 40 um spine, which holds the top logic and
 the clock trunk, and the pipeline pins on the west edge, with their buffers
 and repeaters in the strip's rows beside them. The routed bank of the same
@@ -19,32 +19,37 @@ run (bank-12's layout) is in `runs/bank-12.png`.
 
 ## Status
 
-Release 1.0 (git tag `release-1.0`): both levels are signed off (SIGNOFF
+Release 1.1 (git tag `release-1.1`): both levels are signed off (SIGNOFF
 PASS) from one `make signoff` in a clean checkout and an empty build folder,
-run release-1.0 (`runs/release-1.0.rst`), made at commit ce7bfc6; the
-commits after it, up to the tag, add records and documents only. After the
-tag, commit 1f061c2 changed the top's ECO rounds and slew stage (they read
-the extraction before the SDC); a scratch run of them on the release layout
-(order-1) closes the flat-timing miss below, but no full run has built that
-flow yet, so release 1.0's layouts and figures stand as recorded. Two of the
-project's own checks fail, and are listed under Open: the clock trunks'
-layers at both levels, and flat timing across the hierarchy at aged SS, one
-endpoint at -0.9 ps.
+run release-1.1 (`runs/release-1.1.rst`), at commit 0c3ca78; the commits
+after it change records and documents only. Every own check passes but
+one: the clock trunks' layers at both levels, which stay open (see Open).
 
-- `smu_bank`: SIGNOFF PASS, 28 checks, DRC and LVS among them: setup
-  +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW, IR drop VSS 0.37%.
-  The layout equals bank-12's byte for byte (final DEF and netlist; the
-  extraction and GDS but for their dates). Its own checks pass except the
-  trunk layers (4 wires and vias off M5 and M6 on one net).
-- `kaolin_smu`: SIGNOFF PASS, 29 checks, DRC, LVS and routing among them:
-  setup +0.7 ps at aged SS (a bank's scan output to the `scan_out[13]` port),
-  hold +5.5 ps at FF, no data pin over 120 ps (worst 119.9 ps), power
-  114.9 mW with the eight banks, IR drop VDD 1.29% and VSS 1.17%. The layout
-  equals top-23's byte for byte. Its own checks pass except the trunk layers
-  (172 wires and vias off M6 and M7) and flat timing at aged SS.
+- `smu_bank`: SIGNOFF PASS, 29 checks, the lock check, DRC and LVS among
+  them: setup +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW, IR drop
+  VSS 0.37%. The layout equals bank-12's byte for byte (final DEF and
+  netlist). Its own checks pass except the trunk layers (4 wires and vias
+  off M5 and M6 on one net).
+- `kaolin_smu`: SIGNOFF PASS, 30 checks, the lock check, DRC, LVS and
+  routing among them: setup +7.4 ps at aged SS (a bank's scan output to the
+  `scan_out[17]` port), hold +5.5 ps at FF, no data pin over 120 ps (worst
+  119.9 ps), power 114.9 mW with the eight banks, IR drop VDD 1.29% and VSS
+  1.17%. The layout equals top-25's byte for byte. Its own checks pass
+  except the trunk layers (172 wires and vias off M6 and M7); flat timing
+  across the hierarchy passes at aged SS (+1.3 ps, +6.8 ps across) and FF.
 - Both levels' hand-off views (`make views`) were built from the signed-off
   layouts, with the long-life grade in both levels' Liberty setup and hold
   arcs, and every check of `make views-checks` passed on them.
+
+Release 1.0 (tag `release-1.0`, run release-1.0) signed off both levels
+too, but flat timing at aged SS missed one endpoint by 0.9 ps. Two causes
+were found and fixed in the top's ECO rounds: they read the SDC before the
+extraction, so the port budgets' reference register was chosen without
+parasitics (1f061c2, runs order-1 and top-24); and the bank's Liberty view
+gives each input one setup figure, taken at an ideal pin transition, which
+flat timing read 5 to 22.7 ps worse at the bank inputs, so the ECO rounds
+now keep 20 ps of extra setup uncertainty at the banks' clock pins
+(0c3ca78, runs top-24 and top-25).
 
 The figures come from the runs in `runs/` (table `runs/runs.csv`, sign-off
 figures in `runs/signoff.csv`) and the sign-off's function checks, at the
@@ -55,41 +60,41 @@ integration notes in `doc/integration.rst`, the review findings in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 28 checks, DRC and LVS included | release-1.0 |
-| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.0 |
+| bank sign-off | SIGNOFF PASS | PASS, 29 checks, lock, DRC and LVS included | release-1.1 |
+| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.1 |
 | bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12 (same layout) |
-| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | release-1.0, `check-clock-slew-bank` |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.0 |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | release-1.1, `check-clock-slew-bank` |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.1 |
 | bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
-| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.0 |
-| bank power at aged SS, sustained workload | | 12.9 mW | release-1.0 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (open) | release-1.0, `check-trunk-bank` |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks, DRC, LVS and routing included | release-1.0 |
-| top setup at aged SS, hold at FF | 0 ps | +0.7 ps, +5.5 ps (hold at aged SS +13.0 ps) | release-1.0 |
-| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.0 |
-| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.0 |
-| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps at aged SS, 49.7 ps at TT, 48.2 ps at FF | release-1.0, `check-clock-slew-top` |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF: 43.3 ps, 330.9 ps) | release-1.0, `check-flat-timing` |
-| flat timing across the hierarchy | setup, hold at aged SS and FF | aged SS: setup -0.9 ps on one endpoint (open), hold +7.4 ps; FF: pass, hold +5.5 ps | release-1.0, `check-flat-timing` |
-| top global route | no overflow | 0 overflow | top-23 (same layout) |
-| top detailed route | 0 markers | 0 after the slew stage; sign-off routing check passes | release-1.0 |
-| top power at aged SS, sustained workload | | 114.9 mW, the eight banks included | release-1.0 |
-| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.0, `check-top-floorplan` |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.0 |
-| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.0, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 172 wires and vias off them (open; best 54 in top-21) | release-1.0, `check-trunk-top` |
-| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.0 sign-off |
-| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.0 sign-off |
-| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.0 sign-off |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.0 |
-| top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (the sign-off's count), 6,332 flops | release-1.0 |
-| placed cells, both levels | (plan's estimate about 207,000) | 8 x 30,849 + 39,365 = 286,157 | bank-12, top-23 (same layouts) |
-| bank starting utilization | 53% | 52.6% | release-1.0, `bank-check-floorplan` |
-| SLVT share | at most 32% | bank 0.29%, top 0.36%, both routed | release-1.0, `check-slvt-bank`, `check-slvt-top` |
-| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops; top 113 chains, 37,428 flops | release-1.0, `check-scan-bank`, `check-scan-top` |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.0); 30 and 19 at --seed 2; 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.0 sign-off; sign-off mutants at other seeds |
-| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.0); 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | release-1.0 sign-off; sign-off mutants at other seeds, 4ff07fb and later |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.0 sign-off |
+| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.1 |
+| bank power at aged SS, sustained workload | | 12.9 mW | release-1.1 |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (open) | release-1.1, `check-trunk-bank` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, lock, DRC, LVS and routing included | release-1.1 |
+| top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps); bank inputs +26.5 ps | release-1.1 |
+| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.1 |
+| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.1 |
+| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps at aged SS, 49.7 ps at TT, 48.2 ps at FF | release-1.1, `check-clock-slew-top` |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF: 43.4 ps, 330.9 ps) | release-1.1, `check-flat-timing` |
+| flat timing across the hierarchy | setup, hold at aged SS and FF | aged SS: setup +1.3 ps (+6.8 ps across the hierarchy), hold +7.5 ps; FF: hold +5.5 ps | release-1.1, `check-flat-timing` |
+| top global route | no overflow | 0 overflow | top-23 (the same route stage) |
+| top detailed route | 0 markers | 0 after the slew stage; sign-off routing check passes | release-1.1 |
+| top power at aged SS, sustained workload | | 114.9 mW, the eight banks included | release-1.1 |
+| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.1, `check-top-floorplan` |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.1 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.1, `check-ir-sum` |
+| top trunk on M6 and M7 | every segment | 172 wires and vias off them (open; best 54 in top-21) | release-1.1, `check-trunk-top` |
+| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.1 sign-off |
+| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.1 sign-off |
+| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.1 sign-off |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.1 |
+| top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (the sign-off's count), 6,332 flops | release-1.1 |
+| placed cells, both levels | (plan's estimate about 207,000) | 8 x 30,849 + 39,372 = 286,164 | bank-12, top-25 (same layouts) |
+| bank starting utilization | 53% | 52.6% | release-1.1, `bank-check-floorplan` |
+| SLVT share | at most 32% | bank 0.29%, top 0.38%, both routed | release-1.1, `check-slvt-bank`, `check-slvt-top` |
+| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops; top 113 chains, 37,428 flops | release-1.1, `check-scan-bank`, `check-scan-top` |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.1); 30 and 19 at --seed 2; 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.1 sign-off; sign-off mutants at other seeds |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.1); 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | release-1.1 sign-off; sign-off mutants at other seeds, 4ff07fb and later |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.1 sign-off |
 
 Figures that pass through the register file rest on its typical-only view,
 derated, so they are estimates.
@@ -111,33 +116,11 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Flat timing at aged SS (`make check-flat-timing` on the release layouts)
-  fails on one endpoint: setup -0.9 ps from a register in `u_bank1` through
-  its `scan_out[1]` to the port `scan_out[13]` (function mode, 470 ps
-  output budget). The sign-off, which times the bank by its Liberty view,
-  reads +0.7 ps on the same path; the view's clock-to-output arcs at aged SS
-  lie within -1.0 to +2.9 ps of flat timing (`make check-views-liberty`). The
-  flow's reports after each ECO round and the slew stage read this path at
-  +7.8 to +8.7 ps, because their sessions read the SDC before the
-  extraction: `at_mean_arrival` then picks the port budget's reference
-  register from latencies without parasitics. On the final layout, a session
-  with both corners that reads the SDC first takes
-  `gen_pipe[1].u_ingress.entries[178]_reg` and reads the path at +8.7 ps;
-  the same session reading the extraction first takes
-  `gen_pipe[2].u_collector.after_last[0]_reg` and reads -0.65 ps (the
-  sign-off, one corner a session, takes a collector's `entries[74]_reg` and
-  reads +0.7 ps). So repair never saw the path short of its 5 ps margin.
-  FF passes. The ECO rounds and the slew stage now read the extraction
-  first (1f061c2). Run order-1, a scratch run of round two and the slew
-  stage from the release layout's round one, repaired the path: the
-  sign-off's timing group passes (setup +7.1 ps, hold +5.5 ps) and flat
-  timing at aged SS passes (setup +1.3 ps, +5.6 ps across the hierarchy,
-  hold +7.4 ps). Next: the top rebuilt by the flow at 1f061c2, signed off,
-  and a new clean `make signoff`.
 - Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
-  (bank-12's layout, against 43 in bank-11). At the top the release layout
-  leaves 172 off M6 and M7, all after the route stage (top-21: 54, the best;
-  top-22: 117 after route and 793 after its ECO stages). The detailed router
+  (bank-12's layout, against 43 in bank-11). At the top the release
+  layouts (1.0 and 1.1, from the same route stage) leave 172 off M6 and M7,
+  all after the route stage (top-21: 54, the best; top-22: 117 after route
+  and 793 after its ECO stages). The detailed router
   has no layer bound for one net, and limiting its layers to the trunk's
   cannot reach the M1 pins (DRT-0255, run trunk-1). Both rows stay in
   `signoff/pending` with their best figures.
@@ -147,13 +130,29 @@ the floorplan of top-13, which places the bank at that size.
   specification's reset lengths (`make proofs`). The config's `return_valid`
   at the top and two bank mutants (`config_op` compare, a `merge_opb` reset
   value) stay listed with their reasons in the design review.
-- Weaknesses seen and not settled: from `scan_in[19]` into `u_bank1` the
-  sign-off reads 49.3 ps of setup at the bank view's pin where flat timing
-  reads 31.0 ps from the same reference (top-22's layout; either the view's
-  check at that pin is optimistic or the two are different paths, not
-  traced); flat timing finds the banks by their instance names when it leaves
-  them out of the port reference, and relies on the sign-off's helper calling
-  `sta::all_registers`.
+- The bank's Liberty view gives each input one setup figure, taken at an
+  ideal transition on the pin (both `write_timing_model`'s figures and the
+  graded ones). In the top the pins see 20 to 90 ps, and the bank's first
+  cell is slower for it: on the release 1.0 layout, flat timing read all
+  3,304 bank input endpoints but one 5 to 22.7 ps below the sign-off, which
+  times the bank by its view (run top-24). This was the untraced
+  difference at `scan_in[19]` into `u_bank1` listed after release 1.0. The
+  top's ECO rounds now keep 20 ps of extra setup uncertainty at the banks'
+  clock pins, and the flat timing check times these paths through the
+  bank's netlist, so release 1.1 is closed against it (flat +6.8 ps across
+  the hierarchy). The cause itself stays: setup figures that follow the
+  pin's transition would remove it, and the top's own hand-off views have
+  the same property (12.9 ps of setup lost on average at 40 ps of input
+  transition; `doc/integration.rst`).
+- Weaknesses seen and not settled: flat timing finds the banks by their
+  instance names when it leaves them out of the port reference, and relies
+  on the sign-off's helper calling `sta::all_registers`; the bank's and
+  the top's view-grading scripts repeat code (`flow/bank/graded_checks.py`
+  and `flow/top/graded_checks.py`, `scripts/views_bank_timing.tcl` and
+  `scripts/views_top_timing.tcl`), left as it is because the bank's are
+  inputs of its views stage; the flow-only bound from `scan_en` to the
+  `pclk` registers' scan enables reads -5.2 ps in the top's last stage
+  (no sign-off check times it: sign-off holds `scan_en` in both modes).
 
 ## Build and test
 
