@@ -799,6 +799,15 @@ The minimum input delay of 30 ps covers a top register 20 um away at FF, whose
 data arrives after 35 ps. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and
 loaded with 4 fF.
 
+The bank's views for the top are written without that driving cell, so
+each input's setup figure is taken at an ideal transition on the pin. In
+the top the pins see 20 to 90 ps, and flat timing of the release 1.0 layout
+read the bank inputs 5 to 22.7 ps below the top's sign-off on the views
+(run top-24). The top's ECO rounds therefore keep 20 ps of extra setup
+uncertainty at the banks' clock pins (``TOP_ECO_BANK_INPUT_MARGIN``), which
+left the bank inputs at +26.5 ps in the sign-off and the crossings at
++6.8 ps in flat timing (run top-25, release 1.1).
+
 Clock gating
 ------------
 
