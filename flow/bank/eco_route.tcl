@@ -43,6 +43,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${report_prefix}_congestion.rpt
 
+# Trunk hold
+# The trunk nets that the round left alone are held until the route ends,
+# so that no route of this round moves their wires
+# (flow/common/trunk_hold.tcl). A changed trunk net has lost its wires and
+# is routed below, alone, then held as well.
+source flow/common/trunk_hold.tcl
+puts "eco: [trunk_hold [trunk_rule_nets $block]] trunk nets held"
+
 # Tree rules
 # The tree builder gives each gated root net a rule of double spacing
 # (CTS_NDR_*). A router session that reads the routed database judges the
@@ -68,21 +76,23 @@ puts "eco: $tree_rules nets routed without the tree builder's rule"
 # route stage, the changed trunk nets are routed alone first, the other
 # changed nets' guides are cleared meanwhile, and a global route then gives
 # them guides again around the trunk.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
+# The trunk nets are those of every trunk rule (the top's hub trunk too).
+set trunk_nets [trunk_rule_nets $block]
 set trunk_touched {}
 dict for {name net} $touched {
-  if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
+  if {[lsearch -exact $trunk_nets $net] >= 0} {
     lappend trunk_touched $name
   }
 }
 puts "eco: [llength $trunk_touched] changed trunk nets routed first"
 if {[llength $trunk_touched]} {
   dict for {name net} $touched {
-    if {[$net getNonDefaultRule] ne $trunk_rule} {
+    if {[lsearch -exact $trunk_nets $net] < 0} {
       $net clearGuides
     }
   }
   detailed_route -output_drc $reports/${report_prefix}_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  puts "eco: [trunk_hold $trunk_nets] changed trunk nets held"
   global_route -congestion_report_file $reports/${report_prefix}_congestion_trunk.rpt
 }
 
@@ -114,6 +124,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: route attempt $attempt stopped at $inst_name, its [llength $nets] nets to route again"
 }
+puts "eco: [trunk_release] trunk nets released"
 check_antennas -report_file $reports/${report_prefix}_antennas.txt
 
 # Fill

@@ -3,6 +3,7 @@ source flow/common/kit.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/hold.tcl
+source flow/common/trunk_hold.tcl
 read_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -58,6 +59,13 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+# Trunk hold
+# The second route moved the trunk's wires while it mended their
+# neighbours, and each ECO round moved them again (flow/common/trunk_hold.tcl).
+# The trunk nets are held from here to the end of the route, so the other
+# nets route around the trunk as the trunk route drew it.
+puts "route: [trunk_hold [trunk_rule_nets $block]] trunk nets held"
 global_route -congestion_report_file $reports/route_congestion_trunk.rpt
 
 # Detailed route
@@ -65,6 +73,7 @@ global_route -congestion_report_file $reports/route_congestion_trunk.rpt
 # pass past the 9th with the markers falling 3 to 4% a pass (251 left), so
 # the stage ends with what is left and the DRC report lists it.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+puts "route: [trunk_release] trunk nets released, their wires as the trunk route drew them"
 check_antennas -report_file $reports/route_antennas.txt
 file mkdir $::env(BUILD_DIR)/route
 write_db $::env(BUILD_DIR)/route/smu_bank.odb

@@ -3,6 +3,7 @@ source flow/top/views.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
 source flow/common/hold.tcl
+source flow/common/trunk_hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -196,12 +197,20 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+# Trunk hold
+# The trunk nets are held from here to the end of the route, so the other
+# nets route around the trunk as the trunk route drew it
+# (flow/common/trunk_hold.tcl; top-22 had 117 trunk wires and vias off M6
+# and M7 after this stage's second route and 793 after its ECO rounds).
+puts "route: [trunk_hold [trunk_rule_nets $block]] trunk nets held"
 global_route -congestion_report_file $reports/route_congestion_trunk.rpt
 
 # Detailed route
 # The router's passes are bounded, so the stage ends with what is left and
 # the DRC report lists it.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+puts "route: [trunk_release] trunk nets released, their wires as the trunk route drew them"
 check_antennas -report_file $reports/route_antennas.txt
 file mkdir $::env(BUILD_DIR)/route
 write_db $::env(BUILD_DIR)/route/kaolin_smu.odb

@@ -1,0 +1,138 @@
+# Clock trunk hold: the trunk nets' routed wires kept out of later routes
+#
+# The detailed router moves every regular net's wires while it mends its
+# neighbours, the trunk's included, and a FIXED wire or a dont_touch net
+# does not stop it. It leaves a special net alone: it reads the net's
+# special wiring as fixed shapes of that net, routes the other nets around
+# them, and writes back only the regular nets. The global router skips a
+# special net too. So after the trunk nets are routed, trunk_hold copies
+# each one's wire, shape for shape, into special wiring and marks the net
+# special; the net's own wire stays on it untouched. trunk_release takes the
+# copies away and the mark off again, so that extraction, the written
+# database and everything after it see ordinary clock nets with the wires
+# that the trunk route drew. trunk_release checks that each held net's wire
+# is the one it held.
+#
+# The copy: every segment and patch of the wire becomes a rectangle of the
+# same layer and extent, with truncated ends (so the router reads exactly
+# the drawn metal), and every via a via of the same definition at the same
+# origin.
+
+# Trunk nets: those that carry one of the tree stages' trunk rules
+# (clock_trunk in the bank, clock_trunk and clock_trunk_hub at the top).
+proc trunk_rule_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# a routed wire's shapes: {M5 x1 y1 x2 y2} for a segment or patch,
+# {via NAME x y} for a via
+proc trunk_wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend shapes [list via $via $x $y]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# a wire's fingerprint: its shapes in order
+proc trunk_wire_print {wire} {
+  set shapes {}
+  foreach shape [trunk_wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lappend shapes [list via [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+    } else {
+      lappend shapes [list [[lindex $shape 0] getName] {*}[lrange $shape 1 end]]
+    }
+  }
+  return $shapes
+}
+
+# Holds each routed, not yet held net of nets; returns how many it held.
+proc trunk_hold {nets} {
+  set held 0
+  foreach net $nets {
+    if {[$net isSpecial] || [llength [$net getSWires]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set boxes 0
+    foreach shape [trunk_wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        set box [odb::dbSBox_create $swire $via $x $y COREWIRE]
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        set direction [expr {($x2 - $x1) > ($y2 - $y1) ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        set box [odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction]
+      }
+      if {$box eq "NULL"} {
+        error "trunk_hold: [$net getName]: a shape was not copied ($shape)"
+      }
+      incr boxes
+    }
+    if {!$boxes} {
+      error "trunk_hold: [$net getName]: its wire has no shapes"
+    }
+    dict set ::trunk_held [$net getName] [trunk_wire_print $wire]
+    # The router reads a special net's guides but not its pins, and stops
+    # on guides that reach no pin of the net (DRT-0218).
+    $net clearGuides
+    $net setSpecial
+    incr held
+  }
+  return $held
+}
+
+# Releases every held net and checks that its wire is the one it held;
+# returns how many it released.
+proc trunk_release {} {
+  set block [ord::get_db_block]
+  set released 0
+  if {![info exists ::trunk_held]} {
+    return 0
+  }
+  dict for {name print} $::trunk_held {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trunk_release: held net $name is gone"
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [trunk_wire_print $wire] ne $print} {
+      error "trunk_release: $name: its wire changed while it was held"
+    }
+    incr released
+  }
+  set ::trunk_held {}
+  return $released
+}
