@@ -7,11 +7,14 @@
 # them, and writes back only the regular nets. The global router skips a
 # special net too. So after the trunk nets are routed, trunk_hold copies
 # each one's wire, shape for shape, into special wiring and marks the net
-# special; the net's own wire stays on it untouched. trunk_release takes the
-# copies away and the mark off again, so that extraction, the written
-# database and everything after it see ordinary clock nets with the wires
-# that the trunk route drew. trunk_release checks that each held net's wire
-# is the one it held.
+# special. The router's write-back takes a special net's own wire away (a
+# scratch session on bank-12's route database found all 29 held nets
+# without wires after one detailed_route), so the wire is detached from the
+# net meanwhile and kept in the block. trunk_release takes the copies away
+# and the mark off again and attaches each net's wire back, so that
+# extraction, the written database and everything after it see ordinary
+# clock nets with the wires that the trunk route drew. It checks that each
+# net's wire is the one it held and that the net has no other.
 #
 # The copy: every segment and patch of the wire becomes a rectangle of the
 # same layer and extent, with truncated ends (so the router reads exactly
@@ -34,6 +37,9 @@ proc trunk_rule_nets {block} {
 # a routed wire's shapes: {M5 x1 y1 x2 y2} for a segment or patch,
 # {via NAME x y} for a via
 proc trunk_wire_shapes {wire} {
+  if {$wire eq "NULL"} {
+    error "trunk_wire_shapes: no wire"
+  }
   set shapes {}
   set itr [odb::dbWirePathItr]
   $itr begin $wire
@@ -100,7 +106,8 @@ proc trunk_hold {nets} {
     if {!$boxes} {
       error "trunk_hold: [$net getName]: its wire has no shapes"
     }
-    dict set ::trunk_held [$net getName] [trunk_wire_print $wire]
+    dict set ::trunk_held [$net getName] [list $wire [trunk_wire_print $wire]]
+    $wire detach
     # The router reads a special net's guides but not its pins, and stops
     # on guides that reach no pin of the net (DRT-0218).
     $net clearGuides
@@ -118,7 +125,8 @@ proc trunk_release {} {
   if {![info exists ::trunk_held]} {
     return 0
   }
-  dict for {name print} $::trunk_held {
+  dict for {name held} $::trunk_held {
+    lassign $held wire print
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "trunk_release: held net $name is gone"
@@ -127,8 +135,11 @@ proc trunk_release {} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [trunk_wire_print $wire] ne $print} {
+    if {[$net getWire] ne "NULL"} {
+      error "trunk_release: $name was given a wire while it was held"
+    }
+    $wire attach $net
+    if {[$net getWire] eq "NULL" || [trunk_wire_print [$net getWire]] ne $print} {
       error "trunk_release: $name: its wire changed while it was held"
     }
     incr released
