@@ -168,11 +168,14 @@ $(BANK_CTS): $(BANK)/cts.stamp
 	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt $(BANK)/reports/hold_slow.txt
 
 $(BANK)/route.stamp: $(BANK_CTS) FORCE
-	@$(STAMP) $@ flow/bank/route.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
+	@$(STAMP) $@ flow/bank/route.tcl flow/bank/route_signal.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
 	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
+# The trunk is routed in a session of its own, and the other nets in a
+# second one, which holds the trunk (flow/bank/route.tcl).
 $(BANK_ROUTED): $(BANK)/route.stamp
-	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route.tcl)
+	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$(BANK)/route_trunk/smu_bank.odb $(ROUTE_OPENROAD) flow/bank/route.tcl)
+	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route_trunk/smu_bank.odb STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route_signal.tcl)
 	@cat $(BANK)/reports/route.txt
 
 # ECO rounds on the routed bank. The first starts from the route stage's

@@ -269,11 +269,14 @@ $(TOP_CTS): $(TOP)/cts.stamp
 	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/common/trunk_hold.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl flow/common/trunk_hold.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
 	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN)
+# The trunk is routed in a session of its own, and the other nets in a
+# second one, which holds the trunk (flow/top/route.tcl).
 $(TOP_ROUTED): $(TOP)/route.stamp
-	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
+	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$(TOP)/route_trunk/kaolin_smu.odb $(TOP_OPENROAD) flow/top/route.tcl)
+	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route_trunk/kaolin_smu.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route_signal.tcl)
 	@cat $(TOP)/reports/route.txt
 
 # ECO rounds on the routed top, on extracted parasitics. The first starts

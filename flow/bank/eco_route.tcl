@@ -46,8 +46,11 @@ global_route -end_incremental -congestion_report_file $reports/${report_prefix}_
 # Trunk hold
 # The trunk nets that the round left alone are held until the route ends,
 # so that no route of this round moves their wires
-# (flow/common/trunk_hold.tcl). A changed trunk net has lost its wires and
-# is routed below, alone, then held as well.
+# (flow/common/trunk_hold.tcl). The hold comes before the session's first
+# detailed route, which reads the design; the router keeps what it read for
+# the session. A changed trunk net has lost its wires and is routed below,
+# alone. It cannot be held after that route within the session, so the
+# route of the other changed nets may still move it.
 source flow/common/trunk_hold.tcl
 puts "eco: [trunk_hold [trunk_rule_nets $block]] trunk nets held"
 
@@ -92,7 +95,6 @@ if {[llength $trunk_touched]} {
     }
   }
   detailed_route -output_drc $reports/${report_prefix}_trunk_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  puts "eco: [trunk_hold $trunk_nets] changed trunk nets held"
   global_route -congestion_report_file $reports/${report_prefix}_congestion_trunk.rpt
 }
 
