@@ -168,14 +168,11 @@ $(BANK_CTS): $(BANK)/cts.stamp
 	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt $(BANK)/reports/hold_slow.txt
 
 $(BANK)/route.stamp: $(BANK_CTS) FORCE
-	@$(STAMP) $@ flow/bank/route.tcl flow/bank/route_signal.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
+	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
 	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
 	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
-# The trunk is routed in a session of its own, and the other nets in a
-# second one, which holds the trunk (flow/bank/route.tcl).
 $(BANK_ROUTED): $(BANK)/route.stamp
-	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$(BANK)/route_trunk/smu_bank.odb $(ROUTE_OPENROAD) flow/bank/route.tcl)
-	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route_trunk/smu_bank.odb STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route_signal.tcl)
+	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route.tcl)
 	@cat $(BANK)/reports/route.txt
 
 # ECO rounds on the routed bank. The first starts from the route stage's
@@ -187,21 +184,21 @@ BANK_ECO_SETTINGS = clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMEN
   fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
 BANK_ECO_RUN = $(BANK_ENV) $(BANK_ROUTE_ENV) PORT_BUFFER=$(BANK_PORT_BUFFER) $(ROUTE_OPENROAD) flow/bank/eco.tcl
 $(BANK)/eco.stamp: $(BANK_ROUTED) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_ECO): $(BANK)/eco.stamp
 	@$(call run,$(BANK_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(BANK)/routed/smu_bank.spef \
 	  STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
 	@cat $(BANK)/reports/eco1.txt
 $(BANK)/eco2.stamp: $(BANK_ECO) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK_ECO) $(BANK)/eco/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_ECO2): $(BANK)/eco2.stamp
 	@$(call run,$(BANK_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(BANK)/eco/smu_bank.spef \
 	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
 	@cat $(BANK)/reports/eco2.txt
 $(BANK)/eco_slew.stamp: $(BANK_ECO2) FORCE
-	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/trunk_hold.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
+	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
 	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS)
 $(BANK_FINAL): $(BANK)/eco_slew.stamp
 	@$(call run,$(BANK_LOGS)/eco_slew.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/eco2/smu_bank.spef \

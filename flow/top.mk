@@ -269,14 +269,11 @@ $(TOP_CTS): $(TOP)/cts.stamp
 	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl flow/common/trunk_hold.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
 	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN)
-# The trunk is routed in a session of its own, and the other nets in a
-# second one, which holds the trunk (flow/top/route.tcl).
 $(TOP_ROUTED): $(TOP)/route.stamp
-	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$(TOP)/route_trunk/kaolin_smu.odb $(TOP_OPENROAD) flow/top/route.tcl)
-	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route_trunk/kaolin_smu.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route_signal.tcl)
+	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP)/reports/route.txt
 
 # ECO rounds on the routed top, on extracted parasitics. The first starts
@@ -287,7 +284,7 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 TOP_ECO_FAST_HOLD_MARGIN := 3
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
   fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) bank_input=$(TOP_ECO_BANK_INPUT_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
-TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/common/trunk_hold.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
+TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
 TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) BANK_INPUT_MARGIN=$(TOP_ECO_BANK_INPUT_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
@@ -307,7 +304,7 @@ $(TOP_ECO2): $(TOP)/eco2.stamp
 # A last stage sizes the drivers that the rounds leave over the slew limit
 # and routes the leftover markers again.
 $(TOP)/eco_slew.stamp: $(TOP_ECO2) FORCE
-	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/common/trunk_hold.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
+	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
 	  $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) $(TOP_ECO2) $(TOP)/eco2/kaolin_smu.spef $(TOP)/reports/eco2_drc.rpt $(TOP_ECO_SETTINGS) slew=$(TOP_ECO_SLEW_TARGET)
 $(TOP_FINAL): $(TOP)/eco_slew.stamp
 	@$(call run,$(TOP_LOGS)/eco_slew.log,SPEF_FILE=$(TOP)/eco2/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco2_drc.rpt SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \

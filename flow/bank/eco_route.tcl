@@ -43,17 +43,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${report_prefix}_congestion.rpt
 
-# Trunk hold
-# The trunk nets that the round left alone are held until the route ends,
-# so that no route of this round moves their wires
-# (flow/common/trunk_hold.tcl). The hold comes before the session's first
-# detailed route, which reads the design; the router keeps what it read for
-# the session. A changed trunk net has lost its wires and is routed below,
-# alone. It cannot be held after that route within the session, so the
-# route of the other changed nets may still move it.
-source flow/common/trunk_hold.tcl
-puts "eco: [trunk_hold [trunk_rule_nets $block]] trunk nets held"
-
 # Tree rules
 # The tree builder gives each gated root net a rule of double spacing
 # (CTS_NDR_*). A router session that reads the routed database judges the
@@ -79,18 +68,17 @@ puts "eco: $tree_rules nets routed without the tree builder's rule"
 # route stage, the changed trunk nets are routed alone first, the other
 # changed nets' guides are cleared meanwhile, and a global route then gives
 # them guides again around the trunk.
-# The trunk nets are those of every trunk rule (the top's hub trunk too).
-set trunk_nets [trunk_rule_nets $block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_touched {}
 dict for {name net} $touched {
-  if {[lsearch -exact $trunk_nets $net] >= 0} {
+  if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
     lappend trunk_touched $name
   }
 }
 puts "eco: [llength $trunk_touched] changed trunk nets routed first"
 if {[llength $trunk_touched]} {
   dict for {name net} $touched {
-    if {[lsearch -exact $trunk_nets $net] < 0} {
+    if {[$net getNonDefaultRule] ne $trunk_rule} {
       $net clearGuides
     }
   }
@@ -126,7 +114,6 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: route attempt $attempt stopped at $inst_name, its [llength $nets] nets to route again"
 }
-puts "eco: [trunk_release] trunk nets released"
 check_antennas -report_file $reports/${report_prefix}_antennas.txt
 
 # Fill

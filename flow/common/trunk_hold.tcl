@@ -1,5 +1,13 @@
 # Clock trunk hold: the trunk nets' routed wires kept out of later routes
 #
+# Not used by the flow. In run trunk-3 the route stages used it (two
+# sessions, the second holding the trunk) and the bank's sign-off then
+# failed its routing and DRC checks on 32 M4 spacing, end-of-line and
+# corner markers between held trunk nets and their neighbours, which the
+# router had not reported. The route stages and ECO rounds are as in
+# release 1.1; these procedures and their self-test (make check-trunk-hold)
+# stay for a trunk drawn by script, which must be held the same way.
+#
 # The detailed router moves every regular net's wires while it mends its
 # neighbours, the trunk's included, and a FIXED wire or a dont_touch net
 # does not stop it. It leaves a special net alone: it reads the net's
