@@ -1,7 +1,8 @@
 # Self-test of the trunk hold (flow/common/trunk_hold.tcl) on a placed database
 # Usage: DATABASE=build/bank/place/smu_bank.odb openroad -exit scripts/check_trunk_hold.tcl
 #
-# A wire of three segments and two vias is drawn on the clock port's net.
+# A wire of three segments, two vias and a patch is drawn on the clock
+# port's net.
 # The hold must copy every shape into special wiring, mark the net special
 # and take the wire off it; the release must restore the same wire and
 # leave no special wiring. Then the bad input: a net that is given another
@@ -19,7 +20,8 @@ if {$net eq "NULL" || [$net getWire] ne "NULL" || [$net isSpecial]} {
   error "check_trunk_hold: the clock port's net is missing, routed or special"
 }
 
-# a wire: M5 up, via to M6, M6 across, via back to M5, M5 up
+# a wire: M5 up, via to M6, M6 across, via back to M5, M5 up, and a
+# patch on M5 at its end
 proc draw {net} {
   set tech [ord::get_db_tech]
   set via56 ""
@@ -42,6 +44,9 @@ proc draw {net} {
   $encoder addPoint 14000 12000
   $encoder addTechVia $via56
   $encoder addPoint 14000 15000
+  $encoder newPath [$tech findLayer M5] ROUTED
+  $encoder addPoint 14000 15000
+  $encoder addRect -12 -60 12 60
   $encoder end
   return $wire
 }
@@ -49,8 +54,8 @@ proc draw {net} {
 draw $net
 set print [trunk_wire_print [$net getWire]]
 set shapes [llength $print]
-if {$shapes != 5} {
-  error "check_trunk_hold: the drawn wire has $shapes shapes, not 5"
+if {$shapes != 6 || [llength [trunk_wire_patches [$net getWire]]] != 1} {
+  error "check_trunk_hold: the drawn wire has $shapes shapes, not 6 with one patch"
 }
 
 # hold

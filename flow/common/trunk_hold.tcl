@@ -27,7 +27,10 @@
 # The copy: every segment and patch of the wire becomes a rectangle of the
 # same layer and extent, with truncated ends (so the router reads exactly
 # the drawn metal), and every via a via of the same definition at the same
-# origin.
+# origin. The patches (the router's minimum-area rectangles, 209 in the
+# bank's 29 trunk wires of release 1.1) are read from the wire's encoding,
+# since the path iterator skips them; run trunk-3's held layout, whose
+# copies lacked them, failed the bank's routing and DRC checks on M4.
 
 # Trunk nets: those that carry one of the tree stages' trunk rules
 # (clock_trunk in the bank, clock_trunk and clock_trunk_hub at the top).
@@ -71,10 +74,34 @@ proc trunk_wire_shapes {wire} {
   return $shapes
 }
 
+# a routed wire's patch rectangles, as {M4 x1 y1 x2 y2}. The path iterator
+# above skips them. The router writes each patch as a path of its own: the
+# path's layer, its point (x, then y) and the rectangle's corners relative
+# to that point; any other encoding stops the proc.
+proc trunk_wire_patches {wire} {
+  set tech [ord::get_db_tech]
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} {
+      continue
+    }
+    set codes [lmap k {-3 -2 -1 1 2 3} {expr {[$wire getOpcode [expr {$i + $k}]] & 0x1f}}]
+    if {$codes ne {0 4 5 11 11 11}} {
+      error "trunk_wire_patches: [[$wire getNet] getName]: a patch encoded as $codes"
+    }
+    set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData [expr {$i - 3}]]]
+    set x [$wire getData [expr {$i - 2}]]
+    set y [$wire getData [expr {$i - 1}]]
+    lappend patches [list $layer [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+  }
+  return $patches
+}
+
 # a wire's fingerprint: its shapes in order
 proc trunk_wire_print {wire} {
   set shapes {}
-  foreach shape [trunk_wire_shapes $wire] {
+  foreach shape [concat [trunk_wire_shapes $wire] [trunk_wire_patches $wire]] {
     if {[lindex $shape 0] eq "via"} {
       lappend shapes [list via [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
     } else {
@@ -97,13 +124,24 @@ proc trunk_hold {nets} {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     set boxes 0
-    foreach shape [trunk_wire_shapes $wire] {
+    foreach shape [concat [trunk_wire_shapes $wire] [trunk_wire_patches $wire]] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
         set box [odb::dbSBox_create $swire $via $x $y COREWIRE]
       } else {
         lassign $shape layer x1 y1 x2 y2
-        set direction [expr {($x2 - $x1) > ($y2 - $y1) ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        # The router reads a rectangle as a centre line and a width, so the
+        # width is taken across an even side (a 9 by 18 M2 piece lies on
+        # the bank's trunk).
+        set dx [expr {$x2 - $x1}]
+        set dy [expr {$y2 - $y1}]
+        if {$dx % 2 && $dy % 2} {
+          error "trunk_hold: [$net getName]: a rectangle with two odd sides ($shape)"
+        } elseif {$dx % 2 || (!($dy % 2) && $dx > $dy)} {
+          set direction $::odb::dbSBox_HORIZONTAL
+        } else {
+          set direction $::odb::dbSBox_VERTICAL
+        }
         set box [odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction]
       }
       if {$box eq "NULL"} {
