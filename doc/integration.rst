@@ -247,10 +247,11 @@ Open items
      - state
    * - clock trunk layers
      - the trunks leave their assigned layers (M5 and M6 in the bank, M6 and
-       M7 at the top) in short steps: 4 wires and vias on one of the bank's
-       trunk nets (bank-12), and at the top 54 (top-21) to 793 (top-22, after
-       its ECO stages). Timing and clock slew are judged on the layout as it
-       is.
+       M7 at the top) in short steps: 4 wires and vias on two of the bank's
+       trunk nets (bank-12), and 172 at the top (release 1.1; 54 in top-21,
+       793 in top-22 after its ECO stages). In the release layouts these
+       are the trunk route's own (run trunk-3). Timing and clock slew are
+       judged on the layout as it is.
    * - Liberty models
      - the top's setup and hold arcs without the long-life derates, as
        described under Deliverables; the bank's carry them

@@ -702,7 +702,12 @@ global router keeps only the trunk nets, which drive no register, on M5 and
 M6, so the leaves use every layer. The detailed router has no layer bound for
 one net, so at both levels the route stage routes the trunk nets alone first,
 along their guides on the trunk layers, and then the other nets around them
-(runs trunk-1 and trunk-2).
+(runs trunk-1 and trunk-2). In the release layouts the later routes leave
+the trunk as that first route drew it, and its steps off the trunk layers
+are that route's own (run trunk-3). Holding the trunk nets as special
+wiring through the later routes was tried there and taken out again: it
+changed none of the steps, and its copies lacked the router's patch
+rectangles, so the bank's sign-off found M4 spacing markers against them.
 
 At the top the banks hang on a trunk of our own. It runs from a root buffer
 under the pin through a spine buffer to a centre buffer midway between the

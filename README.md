@@ -29,7 +29,7 @@ one: the clock trunks' layers at both levels, which stay open (see Open).
   them: setup +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW, IR drop
   VSS 0.37%. The layout equals bank-12's byte for byte (final DEF and
   netlist). Its own checks pass except the trunk layers (4 wires and vias
-  off M5 and M6 on one net).
+  off M5 and M6 on two nets).
 - `kaolin_smu`: SIGNOFF PASS, 30 checks, the lock check, DRC, LVS and
   routing among them: setup +7.4 ps at aged SS (a bank's scan output to the
   `scan_out[17]` port), hold +5.5 ps at FF, no data pin over 120 ps (worst
@@ -68,7 +68,7 @@ integration notes in `doc/integration.rst`, the review findings in
 | bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
 | bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.1 |
 | bank power at aged SS, sustained workload | | 12.9 mW | release-1.1 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 1 of 29 trunk nets (open) | release-1.1, `check-trunk-bank` |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 2 of 29 trunk nets, all drawn by the trunk route (open) | release-1.1, trunk-3, `check-trunk-bank` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks, lock, DRC, LVS and routing included | release-1.1 |
 | top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps); bank inputs +26.5 ps | release-1.1 |
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.1 |
@@ -82,7 +82,7 @@ integration notes in `doc/integration.rst`, the review findings in
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.1, `check-top-floorplan` |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.1 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.1, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 172 wires and vias off them (open; best 54 in top-21) | release-1.1, `check-trunk-top` |
+| top trunk on M6 and M7 | every segment | 172 wires and vias off them, 169 drawn by the trunk route (open; best 54 in top-21) | release-1.1, trunk-3, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.1 sign-off |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.1 sign-off |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.1 sign-off |
@@ -116,14 +116,24 @@ the floorplan of top-13, which places the bank at that size.
 
 ## Open
 
-- Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on one net
+- Trunk layers: the bank leaves 4 wires and vias off M5 and M6 on two nets
   (bank-12's layout, against 43 in bank-11). At the top the release
-  layouts (1.0 and 1.1, from the same route stage) leave 172 off M6 and M7,
-  all after the route stage (top-21: 54, the best; top-22: 117 after route
-  and 793 after its ECO stages). The detailed router
-  has no layer bound for one net, and limiting its layers to the trunk's
-  cannot reach the M1 pins (DRT-0255, run trunk-1). Both rows stay in
-  `signoff/pending` with their best figures.
+  layouts (1.0 and 1.1, from the same route stage) leave 172 off M6 and M7
+  (top-21: 54, the best, on an older tree; top-22: 117 after route and 793
+  after its ECO stages). In the release layouts the later routes do not
+  move the trunk: the bank's 4 and 169 of the top's 172 are drawn by the
+  trunk route itself, which routes the trunk nets alone (run trunk-3). The
+  detailed router has no layer bound for one net, and limiting its layers
+  to the trunk's cannot reach the M1 pins (DRT-0255, run trunk-1). Holding
+  the trunk as special wiring through the later routes (run trunk-3) kept
+  every trunk wire but changed no miss, and its first form, whose copies
+  lacked the router's patch rectangles, failed the bank's sign-off routing
+  and DRC checks on 32 M4 markers; the flow went back to release 1.1's
+  routes, and `flow/common/trunk_hold.tcl` (now with the patches, and its
+  self-test `make check-trunk-hold`) is kept unused for a trunk drawn by
+  script, which is not built. Both rows stay in `signoff/pending` with
+  their best figures. The trunk check reads wires through the database's
+  path iterator, which skips patch rectangles, so it does not judge them.
 - Mutant survivors of other draws: three of the top's (a bank response slot
   and a stage-E valid held through reset, a pipeline's bank counter
   incremented during reset) are proved equivalent to the design under the
@@ -169,8 +179,10 @@ It runs the sign-off's lock, design, bench, mutant and coverage checks at both l
 checks that the committed cases are what the model generates, takes the bank
 through placement with the flow's own checks (unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies) and the
-floorplan check, and runs `signoff --early` on the placed bank and the
-synthesized top. It ends with a line `N passed, N failed`.
+floorplan check, holds and releases a drawn trunk wire on the placed bank
+(`make check-trunk-hold`, with a net that must stop the release), and runs
+`signoff --early` on the placed bank and the synthesized top. It ends with
+a line `N passed, N failed`.
 
 Other targets:
 
