@@ -51,3 +51,5 @@ order-1,2026-12-26,kaolin_smu,scratch ECO round two and slew stage on top-23's r
 top-24,2026-12-26,kaolin_smu,ECO rounds one and two and slew stage again from top-23 route (flow at 44d6a3c); sign-off timing group,0.0074,0.0,0.0055,,0,,39372,first full run of the SPEF-before-SDC ECO sessions: scan_out miss repaired; sign-off timing group passes (setup +7.4 ps hold +5.5 ps); flat SS fails -2.4 ps at scan_in[7] into u_bank0 (sign-off +7.4): bank view setup taken at ideal pin transition; 3304 bank inputs read 5 to 22.7 ps worse flat (release layout)
 top-25,2026-12-26,kaolin_smu,ECO rounds one and two and slew stage again from top-23 route (flow at 0c3ca78); sign-off timing group and flat timing,0.0074,0.0,0.0055,,0,,39372,ECO rounds with 20 ps more setup uncertainty at the bank clock pins: bank inputs at sign-off +26.5 ps worst (top-24: +7.4); sign-off timing group passes (setup +7.4 ps on scan_out[17] hold +5.5 ps); flat SS passes (setup +1.3 ps crossing +6.8 ps hold +7.5 ps) and FF passes (hold +5.5 ps)
 release-1.1,2026-12-26,both,make signoff and make views from an empty build folder,0.0074,0.0,0.0055,0,0,5117,39372,bank SIGNOFF PASS 29 checks (= bank-12) and top SIGNOFF PASS 30 checks (= top-25) byte for byte; lock check run at both levels; own checks pass except trunk layers (bank 4 top 172); flat timing passes at aged SS (+1.3 ps crossing +6.8 ps) and FF; views and views checks pass
+trunk-3,2026-12-26,both,scratch sessions; route stages with the trunk held (b0a4433) to the bank's sign-off,0.0033,0.0,0.0094,0,,,,trunk held as special wiring after the trunk route: wires kept but misses unchanged (bank 4 after the trunk route; top 169 of 172 on a scratch route stage); bank SIGNOFF FAIL on routing and DRC (32 M4 markers against held trunk nets: the copies lacked the router's patches); flow went back to release 1.1's routes (5f91cc4)
+trunk-4,2026-12-26,smu_bank,sign-off groups logic timing layout decks (scratch; 7 routing threads),0.0041,0.0,0.0096,0,0,,,the hold with the router's patches copied (9a53d68) on b0a4433's routes: every group run passes (routing DRC LVS timing); trunk check the same 4 misses

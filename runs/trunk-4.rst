@@ -1,0 +1,52 @@
+trunk-4: the bank with the trunk held, patches included
+=======================================================
+
+Run trunk-3's held layout failed the bank's sign-off routing and DRC
+checks on M4, because the hold's copies lacked the router's patch
+rectangles. This run repeats the bank with the copies taking the patches
+(``flow/common/trunk_hold.tcl`` as at 9a53d68), to see whether the hold
+itself is sound. It is a scratch build: a clone of 9a53d68 with the route
+stages and ECO rounds of b0a4433 (both route stages in two sessions, the
+second holding the trunk; each ECO round holding the untouched trunk),
+``build/`` in an empty folder, cores 0 to 6, seven routing threads and six
+for the other stages (``make bank-signoff``, then ``make
+check-trunk-bank``). The released flow does not hold the trunk.
+
+Flow
+----
+
+- Route stage: 29 trunk nets held and released with their wires as the
+  trunk route drew them; no router marker. Setup -20.3 ps after the route
+  (release 1.1: -1.0 ps at eight threads, without the hold), hold +9.6 ps
+  at FF.
+- ECO rounds one, two and the slew stage: 29 trunk nets held and released
+  in each; no trunk net changed. After round two: setup +4.2 ps, hold
+  +9.6 ps at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/smu_bank.toml --only logic,timing,layout,decks``:
+every group run passed (21 groups; the function groups and the lock check
+were not run, so the verdict reads ``SIGNOFF PARTIAL``). Routing 6 of 6
+items (no marker), DRC 3 of 3 (0 violations; 14,416 stock markers that the
+sign-off does not judge), LVS 7 of 7. Setup +4.1 ps at aged SS, hold
++9.6 ps at FF; power 12.87 mW; IR drop VSS 0.37%.
+
+Trunk layers
+------------
+
+``make check-trunk-bank`` fails on the same 4 lines as release 1.1:
+
+::
+
+  FAIL clknet_leaf_11_clk_core: M4 at (68.469 69.456) to (79.581 69.480), 10.48 um past the nearest pin
+  FAIL delaynet_12_clk_core: M4 at (19.296 27.360) to (19.416 27.384), 9.99 um past the nearest pin
+  FAIL delaynet_12_clk_core: VIA45 at (19.381 27.349) to (19.427 27.395), 9.90 um past the nearest pin
+  FAIL delaynet_12_clk_core: VIA45 at (19.285 27.349) to (19.331 27.395), 10.00 um past the nearest pin
+
+So the hold, with the patches, gives a bank that passes every layout and
+timing check that was run, and it keeps the trunk as the trunk route drew
+it; it does not mend what that route drew. A trunk drawn by script would
+need it. A top build on these views with the same flow was started after
+this run; what it reached is added below.
