@@ -30,8 +30,11 @@ Sign-off
 every group run passed (21 groups; the function groups and the lock check
 were not run, so the verdict reads ``SIGNOFF PARTIAL``). Routing 6 of 6
 items (no marker), DRC 3 of 3 (0 violations; 14,416 stock markers that the
-sign-off does not judge), LVS 7 of 7. Setup +4.1 ps at aged SS, hold
-+9.6 ps at FF; power 12.87 mW; IR drop VSS 0.37%.
+sign-off does not judge), LVS 7 of 7. Setup +4.1 ps at aged SS
+(``u_pipeline.result_merge_hi_reg`` to ``rsp2_data[3]_reg``, the merge
+fold's carry chain, as in release 1.1), hold +9.6 ps at FF
+(``g_response[0].u_response.g_entry[2].stored[27]_reg`` to
+``stored[28]_reg``, a scan hop); power 12.87 mW; IR drop VSS 0.37%.
 
 Trunk layers
 ------------
