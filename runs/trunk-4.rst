@@ -51,5 +51,34 @@ Trunk layers
 So the hold, with the patches, gives a bank that passes every layout and
 timing check that was run, and it keeps the trunk as the trunk route drew
 it; it does not mend what that route drew. A trunk drawn by script would
-need it. A top build on these views with the same flow was started after
-this run; what it reached is added below.
+need it.
+
+The top on these views
+----------------------
+
+The same scratch clone then built the top (``make top-gds
+TOP_BANK_VIEWS=routed``, cores 0 to 6, seven threads) on this bank's views.
+Its tree differs from release 1.1's (576 trunk nets against 531, from the
+bank's new insertion figures).
+
+- Route stage: 576 trunk nets held and released as drawn. The trunk check
+  on its database: 54 wires and vias off M6 and M7 (17 M5, 17 M3, 1 M4, 18
+  VIA56, 1 VIA45), on ``net43866`` 11, ``clkbuf_trunk_spine_clock`` 8,
+  ``clknet_0_pclk`` 4 and smaller counts on others: on this tree the trunk
+  route left a third of release 1.1's 172, as top-21 did (54). Setup
+  -34.0 ps and 11 router markers after the route stage.
+- ECO round one took up the wires of 468 nets near the 11 markers, three
+  bank-trunk nets among them (``clkbuf_trunk_north_clock``,
+  ``clkbuf_trunk_u_bank2_clock``, ``clkbuf_trunk_u_bank3_clock``), held the
+  other 573 and routed; the three stayed without wires to the end, so the
+  final layout has 54 misses and 3 unrouted trunk nets. The cause: the
+  hold clears a held net's guides (the router stops on them otherwise) and
+  the release does not put them back, so the route stage wrote the trunk
+  nets without guides, and a trunk net whose wire an ECO round takes up
+  near a marker is not one whose cells changed, so no global route gives
+  it guides again. Release 1.1's flow keeps the guides. A release that
+  restores the guides is not built.
+- After the slew stage the flow's own figures read setup +5.8 ps and hold
+  -2.7 ps at aged SS, with the three nets unrouted; they are not a layout
+  to sign off.
+
