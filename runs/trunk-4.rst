@@ -79,6 +79,9 @@ bank's new insertion figures).
   it guides again. Release 1.1's flow keeps the guides. A release that
   restores the guides is not built.
 - After the slew stage the flow's own figures read setup +5.8 ps and hold
-  -2.7 ps at aged SS, with the three nets unrouted; they are not a layout
-  to sign off.
+  -2.7 ps at aged SS, with the three nets unrouted. Its sign-off (groups
+  logic, timing, layout and decks) read ``SIGNOFF FAIL kaolin_smu (not
+  signed off): 16 passed; failed: routing, lvs, parasitics, slack,
+  electrical``, setup +5.8 ps and hold -2.7 ps: the three open trunk nets
+  and what follows from them.
 
