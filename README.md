@@ -10,8 +10,8 @@ delays 1.134 times late at SS).
 
 ![routed top](runs/top-25.png)
 
-The routed top of release 1.1 (run release-1.1, the same layout as run
-top-25): the eight banks in two columns, the west column mirrored so that
+The routed top of release 1.2 (run release-1.2, the same layout as release
+1.1 and run top-25): the eight banks in two columns, the west column mirrored so that
 every bank's pin edge faces the 40 um spine, which holds the top logic and
 the clock trunk, and the pipeline pins on the west edge, with their buffers
 and repeaters in the strip's rows beside them. The routed bank of the same
@@ -19,11 +19,18 @@ run (bank-12's layout) is in `runs/bank-12.png`.
 
 ## Status
 
-Release 1.1 (git tag `release-1.1`): both levels are signed off (SIGNOFF
-PASS) from one `make signoff` in a clean checkout and an empty build folder,
-run release-1.1 (`runs/release-1.1.rst`), at commit 0c3ca78; the commits
-after it change records and documents only. Every own check passes but
+Release 1.2 (commit 5f91cc4, run release-1.2, `runs/release-1.2.rst`):
+both levels are signed off (SIGNOFF PASS) from one `make signoff` and `make
+views` in a clean checkout and an empty build folder, run without a stop.
+Its flow files are release 1.1's (commit 0c3ca78, run release-1.1), and both
+levels' layouts equal release 1.1's byte for byte, as do the sign-off
+figures. The commits after 5f91cc4 change the unused trunk-hold procedures,
+their self-test, records and documents only. Every own check passes but
 one: the clock trunks' layers at both levels, which stay open (see Open).
+This pass tried to close them by holding the trunk through the later
+routes (runs trunk-3 and trunk-4): the misses are the trunk route's own,
+and the hold, which cost the bank its sign-off in its first form, was
+taken out of the flow before this run.
 
 - `smu_bank`: SIGNOFF PASS, 29 checks, the lock check, DRC and LVS among
   them: setup +1.3 ps at aged SS, hold +7.8 ps at FF, power 12.9 mW, IR drop
@@ -41,7 +48,7 @@ one: the clock trunks' layers at both levels, which stay open (see Open).
   layouts, with the long-life grade in both levels' Liberty setup and hold
   arcs, and every check of `make views-checks` passed on them.
 
-Release 1.0 (tag `release-1.0`, run release-1.0) signed off both levels
+Release 1.0 (commit c46473f, run release-1.0) signed off both levels
 too, but flat timing at aged SS missed one endpoint by 0.9 ps. Two causes
 were found and fixed in the top's ECO rounds: they read the SDC before the
 extraction, so the port budgets' reference register was chosen without
@@ -60,41 +67,41 @@ integration notes in `doc/integration.rst`, the review findings in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 29 checks, lock, DRC and LVS included | release-1.1 |
-| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.1 |
+| bank sign-off | SIGNOFF PASS | PASS, 29 checks, lock, DRC and LVS included | release-1.2 |
+| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.2 |
 | bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12 (same layout) |
-| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | release-1.1, `check-clock-slew-bank` |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.1 |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps at aged SS, 41.5 ps at TT, 41.1 ps at FF | release-1.2, `check-clock-slew-bank` |
+| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.2 |
 | bank clock tree at aged SS | insertion 595 ps and skew 100 ps across the hierarchy | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
-| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.1 |
-| bank power at aged SS, sustained workload | | 12.9 mW | release-1.1 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 2 of 29 trunk nets, all drawn by the trunk route (open) | release-1.1, trunk-3, `check-trunk-bank` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, lock, DRC, LVS and routing included | release-1.1 |
-| top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps); bank inputs +26.5 ps | release-1.1 |
-| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.1 |
-| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.1 |
-| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps at aged SS, 49.7 ps at TT, 48.2 ps at FF | release-1.1, `check-clock-slew-top` |
-| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF: 43.4 ps, 330.9 ps) | release-1.1, `check-flat-timing` |
-| flat timing across the hierarchy | setup, hold at aged SS and FF | aged SS: setup +1.3 ps (+6.8 ps across the hierarchy), hold +7.5 ps; FF: hold +5.5 ps | release-1.1, `check-flat-timing` |
+| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.2 |
+| bank power at aged SS, sustained workload | | 12.9 mW | release-1.2 |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off them on 2 of 29 trunk nets, all drawn by the trunk route (open) | release-1.2, trunk-3, `check-trunk-bank` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, lock, DRC, LVS and routing included | release-1.2 |
+| top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps); bank inputs +26.5 ps | release-1.2 |
+| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.2 |
+| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.2 |
+| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps at aged SS, 49.7 ps at TT, 48.2 ps at FF | release-1.2, `check-clock-slew-top` |
+| clock tree, flat across the hierarchy at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF: 43.4 ps, 330.9 ps) | release-1.2, `check-flat-timing` |
+| flat timing across the hierarchy | setup, hold at aged SS and FF | aged SS: setup +1.3 ps (+6.8 ps across the hierarchy), hold +7.5 ps; FF: hold +5.5 ps | release-1.2, `check-flat-timing` |
 | top global route | no overflow | 0 overflow | top-23 (the same route stage) |
-| top detailed route | 0 markers | 0 after the slew stage; sign-off routing check passes | release-1.1 |
-| top power at aged SS, sustained workload | | 114.9 mW, the eight banks included | release-1.1 |
-| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.1, `check-top-floorplan` |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.1 |
-| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.1, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 172 wires and vias off them, 169 drawn by the trunk route (open; best 54 in top-21) | release-1.1, trunk-3, `check-trunk-top` |
-| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.1 sign-off |
-| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.1 sign-off |
-| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.1 sign-off |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.1 |
-| top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (the sign-off's count), 6,332 flops | release-1.1 |
+| top detailed route | 0 markers | 0 after the slew stage; sign-off routing check passes | release-1.2 |
+| top power at aged SS, sustained workload | | 114.9 mW, the eight banks included | release-1.2 |
+| top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
+| top trunk on M6 and M7 | every segment | 172 wires and vias off them, 169 drawn by the trunk route (open; best 54 in top-21) | release-1.2, trunk-3, `check-trunk-top` |
+| latency without contention | 12 cycles | 8 cycles | top bench +test=latency, release-1.2 sign-off |
+| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | top bench +test=workload, release-1.2 sign-off |
+| throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | top bench +test=fixedmap, release-1.2 sign-off |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.2 |
+| top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (the sign-off's count), 6,332 flops | release-1.2 |
 | placed cells, both levels | (plan's estimate about 207,000) | 8 x 30,849 + 39,372 = 286,164 | bank-12, top-25 (same layouts) |
-| bank starting utilization | 53% | 52.6% | release-1.1, `bank-check-floorplan` |
-| SLVT share | at most 32% | bank 0.29%, top 0.38%, both routed | release-1.1, `check-slvt-bank`, `check-slvt-top` |
-| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops; top 113 chains, 37,428 flops | release-1.1, `check-scan-bank`, `check-scan-top` |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.1); 30 and 19 at --seed 2; 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.1 sign-off; sign-off mutants at other seeds |
-| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.1); 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | release-1.1 sign-off; sign-off mutants at other seeds, 4ff07fb and later |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.1 sign-off |
+| bank starting utilization | 53% | 52.6% | release-1.2, `bank-check-floorplan` |
+| SLVT share | at most 32% | bank 0.29%, top 0.38%, both routed | release-1.2, `check-slvt-bank`, `check-slvt-top` |
+| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops; top 113 chains, 37,428 flops | release-1.2, `check-scan-bank`, `check-scan-top` |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.2); 30 and 19 at --seed 2; 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.2 sign-off; sign-off mutants at other seeds |
+| mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.2); 29 and 20 at --seed 2; 29 and 18 at --seed 3 (three of the survivors proved equivalent, `make proofs`) | release-1.2 sign-off; sign-off mutants at other seeds, 4ff07fb and later |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.2 sign-off |
 
 Figures that pass through the register file rest on its typical-only view,
 derated, so they are estimates.
@@ -149,7 +156,7 @@ the floorplan of top-13, which places the bank at that size.
   difference at `scan_in[19]` into `u_bank1` listed after release 1.0. The
   top's ECO rounds now keep 20 ps of extra setup uncertainty at the banks'
   clock pins, and the flat timing check times these paths through the
-  bank's netlist, so release 1.1 is closed against it (flat +6.8 ps across
+  bank's netlist, so releases 1.1 and 1.2 are closed against it (flat +6.8 ps across
   the hierarchy). The cause itself stays: setup figures that follow the
   pin's transition would remove it, and the top's own hand-off views have
   the same property (12.9 ps of setup lost on average at 40 ps of input
