@@ -25,7 +25,8 @@ views` in a clean checkout and an empty build folder, run without a stop.
 Its flow files are release 1.1's (commit 0c3ca78, run release-1.1), and both
 levels' layouts equal release 1.1's byte for byte, as do the sign-off
 figures. The commits after 5f91cc4 change the unused trunk-hold procedures,
-their self-test, records and documents only. Every own check passes but
+their self-test, the wording of the two trunk rows in `signoff/pending`,
+records and documents only. Every own check passes but
 one: the clock trunks' layers at both levels, which stay open (see Open).
 This pass tried to close them by holding the trunk through the later
 routes (runs trunk-3 and trunk-4): the misses are the trunk route's own,
