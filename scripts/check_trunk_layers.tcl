@@ -133,12 +133,20 @@ proc reach {box pins} {
   return $best
 }
 
+# Decoder opcodes
+set opcode_names {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE} {
+  dict set opcode_names [set odb::dbWireDecoder_$name] $name
+}
+
 set lengths {}
 set vias {}
+set patches {}
 set offending {}
 set unrouted {}
 set farthest_access 0
 set low_shapes 0
+set low_patches 0
 set pin_shapes 0
 foreach net $trunk {
   set wire [$net getWire]
@@ -155,6 +163,9 @@ foreach net $trunk {
     set box [$bterm getBBox]
     lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+
+  # Wires and vias
+  set shapes {}
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -168,33 +179,110 @@ foreach net $trunk {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set name [$via getName]
-        set bottom [[$via getBottomLayer] getRoutingLevel]
-        set top [[$via getTopLayer] getRoutingLevel]
-        dict incr vias [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        dict incr vias [$bottom getName]-[$top getName]
+        lappend shapes [list [$via getName] [$bottom getRoutingLevel] [$top getRoutingLevel] $box]
       } else {
-        set name [[$shape getTechLayer] getName]
-        set bottom [[$shape getTechLayer] getRoutingLevel]
-        set top $bottom
+        set layer [$shape getTechLayer]
+        set name [$layer getName]
         set length [expr {abs([$shape getDX] - [$shape getDY])}]
         dict set lengths $name [expr {[dict exists $lengths $name] ? [dict get $lengths $name] + $length : $length}]
+        lappend shapes [list $name [$layer getRoutingLevel] [$layer getRoutingLevel] $box]
       }
-      if {$bottom >= $low_level && $top <= $high_level} {
-        continue
-      }
-      if {$top > $high_level} {
-        lappend offending [list [$net getName] $name $box above]
-        continue
-      }
-      incr low_shapes
-      set out [um [reach $box $pins]]
-      if {$out > $pin_access} {
-        lappend offending [list [$net getName] $name $box [format "%.2f um past the nearest pin" $out]]
-        continue
-      }
-      incr pin_shapes
-      set farthest_access [expr {max($farthest_access, $out)}]
     }
+  }
+  set iterated [llength $shapes]
+
+  # Wire opcodes
+  # The decoder steps over an opcode that it does not know, so the raw codes
+  # are checked against the 18 that OpenDB defines (0 to 17, low five bits).
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set code [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$code > 17} {
+      error "check_trunk_layers: [$net getName]: unknown wire opcode $code at $i"
+    }
+  }
+
+  # Patches
+  # The path iterator passes over the router's patch rectangles, so the wire
+  # is decoded once more, and its wires and vias are counted again against
+  # the iterator's. A patch is four offsets from the last point, stored in
+  # the RECT opcode's word (code 14, at the index that getJunctionId gives)
+  # and the three after it. They are read from the wire's data because
+  # getRect returns them through references, which Tcl cannot pass.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set decoded 0
+  set point {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {[dict exists $opcode_names $opcode]} {
+      set opcode [dict get $opcode_names $opcode]
+    }
+    switch $opcode {
+      PATH - JUNCTION - SHORT {
+        set point {}
+      }
+      POINT {
+        if {[llength $point]} {
+          incr decoded
+        }
+        set point [$decoder getPoint]
+      }
+      POINT_EXT {
+        set next_point [lrange [$decoder getPoint_ext] 0 1]
+        if {[llength $point] && $next_point ne $point} {
+          incr decoded
+        }
+        set point $next_point
+      }
+      VIA - TECH_VIA {
+        incr decoded
+      }
+      RECT {
+        set i [$decoder getJunctionId]
+        if {![llength $point] || ([$wire getOpcode $i] & 0x1f) != 14} {
+          error "check_trunk_layers: [$net getName]: patch at opcode $i not read"
+        }
+        lassign $point x y
+        set box [list [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+          [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+        set layer [$decoder getLayer]
+        dict incr patches [$layer getName]
+        lappend shapes [list "[$layer getName] patch" [$layer getRoutingLevel] [$layer getRoutingLevel] $box]
+      }
+      RULE - ITERM - BTERM {
+      }
+      default {
+        error "check_trunk_layers: [$net getName]: wire opcode $opcode not read"
+      }
+    }
+  }
+  if {$decoded != $iterated} {
+    error "check_trunk_layers: [$net getName]: $decoded wires and vias decoded, but $iterated from the path iterator"
+  }
+
+  # Layers
+  foreach shape $shapes {
+    lassign $shape name bottom top box
+    if {$bottom >= $low_level && $top <= $high_level} {
+      continue
+    }
+    if {$top > $high_level} {
+      lappend offending [list [$net getName] $name $box above]
+      continue
+    }
+    incr low_shapes
+    if {[string match {* patch} $name]} {
+      incr low_patches
+    }
+    set out [um [reach $box $pins]]
+    if {$out > $pin_access} {
+      lappend offending [list [$net getName] $name $box [format "%.2f um past the nearest pin" $out]]
+      continue
+    }
+    incr pin_shapes
+    set farthest_access [expr {max($farthest_access, $out)}]
   }
 }
 
@@ -207,8 +295,11 @@ foreach layer [lsort [dict keys $lengths]] {
 foreach via [lsort [dict keys $vias]] {
   puts [format "  %-7s %7d vias" $via [dict get $vias $via]]
 }
-puts [format "  %d wires and vias below %s, %d of them pin access, which reaches at most %.2f um past a pin" \
-  $low_shapes $low_name $pin_shapes $farthest_access]
+foreach layer [lsort [dict keys $patches]] {
+  puts [format "  %-7s %7d patches" $layer [dict get $patches $layer]]
+}
+puts [format "  %d wires, vias and patches below %s (%d patches), %d of them pin access, which reaches at most %.2f um past a pin" \
+  $low_shapes $low_name $low_patches $pin_shapes $farthest_access]
 foreach entry $offending {
   lassign $entry net name box reason
   puts [format "FAIL %s: %s at (%.3f %.3f) to (%.3f %.3f), %s" $net $name {*}[lmap value $box {um $value}] $reason]
@@ -217,6 +308,6 @@ foreach net $unrouted {
   puts "FAIL $net: trunk net without wires"
 }
 if {[llength $offending] || [llength $unrouted]} {
-  error "check_trunk_layers: [llength $offending] trunk segments off $low_name to $high_name and [llength $unrouted] unrouted trunk nets in $::env(CHECK_DB)"
+  error "check_trunk_layers: [llength $offending] trunk shapes off $low_name to $high_name and [llength $unrouted] unrouted trunk nets in $::env(CHECK_DB)"
 }
-puts "check_trunk_layers passed: every trunk segment of [llength $trunk] nets is on $low_name to $high_name or is pin access"
+puts "check_trunk_layers passed: every trunk wire, via and patch of [llength $trunk] nets is on $low_name to $high_name or is pin access"

@@ -77,12 +77,77 @@ endef
 $(OWN_CHECKS)/bad/trunk_to_m3.tcl: scripts/own_checks.mk | $(OWN_CHECKS)/bad
 	$(file >$@,$(trunk_to_m3))
 
-check-trunk-bank-bad: $(OWN_CHECKS)/bad/trunk_to_m3.tcl
+# The same net gets an M4 patch rectangle, with no wire or via to it, under
+# the middle of its longest M5 or M6 wire and at least 4 um (twice the pin
+# access) from its pins. Its wire gains no segment or via, so a check that
+# reads the wire's paths alone passes over the patch.
+define trunk_patch
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+foreach iterm [[[$$block findBTerm clk_core] getNet] getITerms] {
+  if {[$$iterm isInputSignal]} {
+    set root [$$iterm getInst]
+  }
+}
+foreach iterm [$$root getITerms] {
+  if {[$$iterm isOutputSignal]} {
+    set net [$$iterm getNet]
+  }
+}
+set longest 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+$$path_iterator begin [$$net getWire]
+while {[$$path_iterator getNextPath $$path]} {
+  while {[$$path_iterator getNextShape $$path_shape]} {
+    set shape [$$path_shape cget -shape]
+    set length [expr {max([$$shape getDX], [$$shape getDY])}]
+    if {![$$shape isVia] && [[$$shape getTechLayer] getName] in {M5 M6} && $$length > $$longest} {
+      set longest $$length
+      set x [expr {([$$shape xMin] + [$$shape xMax]) / 2}]
+      set y [expr {([$$shape yMin] + [$$shape yMax]) / 2}]
+    }
+  }
+}
+set nearest {}
+foreach iterm [$$net getITerms] {
+  set box [$$iterm getBBox]
+  set gap [expr {max([$$box xMin] - $$x, $$x - [$$box xMax], [$$box yMin] - $$y, $$y - [$$box yMax])}]
+  if {$$nearest eq "" || $$gap < $$nearest} {
+    set nearest $$gap
+  }
+}
+set dbu [$$block getDbUnitsPerMicron]
+if {$$nearest < 4 * $$dbu} {
+  error "[$$net getName]: the patch would lie [expr {$$nearest / double($$dbu)}] um from a pin"
+}
+set layer [[ord::get_db_tech] findLayer M4]
+set width [$$layer getWidth]
+set encoder [odb::dbWireEncoder]
+$$encoder append [$$net getWire]
+$$encoder newPath $$layer ROUTED
+$$encoder addPoint $$x $$y
+$$encoder addRect [expr {-2 * $$width}] [expr {-$$width / 2}] [expr {2 * $$width}] [expr {$$width / 2}]
+$$encoder end
+write_db $$::env(BAD_DB)
+puts "[$$net getName] has an M4 patch at ($$x $$y), [expr {$$nearest / double($$dbu)}] um from its nearest pin"
+endef
+
+$(OWN_CHECKS)/bad/trunk_patch.tcl: scripts/own_checks.mk | $(OWN_CHECKS)/bad
+	$(file >$@,$(trunk_patch))
+
+check-trunk-bank-bad: $(OWN_CHECKS)/bad/trunk_to_m3.tcl $(OWN_CHECKS)/bad/trunk_patch.tcl
 	@$(call run,$(OWN_CHECKS)/bad/trunk_to_m3.log,SOURCE_DB=$(TRUNK_BANK_DB) BAD_DB=$(OWN_CHECKS)/bad/smu_bank_m3.odb \
-	  $(CHECK_OPENROAD) $<)
+	  $(CHECK_OPENROAD) $(OWN_CHECKS)/bad/trunk_to_m3.tcl)
 	@tail -n 1 $(OWN_CHECKS)/bad/trunk_to_m3.log
 	@$(call own_bad,$(OWN_CHECKS)/bad/trunk_bank.log,CHECK_DB=$(OWN_CHECKS)/bad/smu_bank_m3.odb TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core \
 	  $(CHECK_OPENROAD) scripts/check_trunk_layers.tcl,^FAIL [^ ]+: M3 at)
+	@$(call run,$(OWN_CHECKS)/bad/trunk_patch.log,SOURCE_DB=$(TRUNK_BANK_DB) BAD_DB=$(OWN_CHECKS)/bad/smu_bank_patch.odb \
+	  $(CHECK_OPENROAD) $(OWN_CHECKS)/bad/trunk_patch.tcl)
+	@tail -n 1 $(OWN_CHECKS)/bad/trunk_patch.log
+	@$(call own_bad,$(OWN_CHECKS)/bad/trunk_bank_patch.log,CHECK_DB=$(OWN_CHECKS)/bad/smu_bank_patch.odb TRUNK_LAYERS="M5 M6" \
+	  CLOCK_PORTS=clk_core $(CHECK_OPENROAD) scripts/check_trunk_layers.tcl,^FAIL [^ ]+: M4 patch at)
 
 # Clock-tree slew
 # One session for each mode and corner, on the layout and the parasitics
