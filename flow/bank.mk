@@ -168,11 +168,21 @@ $(BANK_CTS): $(BANK)/cts.stamp
 	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt $(BANK)/reports/hold_slow.txt
 
 $(BANK)/route.stamp: $(BANK_CTS) FORCE
-	@$(STAMP) $@ flow/bank/route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) \
-	  clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) fill="$(BANK_FILL_CELLS)" \
-	  margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN)
+	@$(STAMP) $@ flow/bank/route.tcl flow/bank/route_signal.tcl $(TRUNK_SCRIPTS) flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
+	  $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) \
+	  fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(BANK_TRUNK_FENCE)"
+# The trunk alone, its rounds until the trunk check passes, then the other
+# nets in a session of their own, since the router reads the design once.
+BANK_TRUNK_FENCE := M3 0.034 M4 0.08
 $(BANK_ROUTED): $(BANK)/route.stamp
-	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/route.tcl)
+	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) TRUNK_OUTPUT=$(BANK)/route/smu_bank_trunk.odb \
+	  $(ROUTE_OPENROAD) flow/bank/route.tcl)
+	@$(call run,$(BANK_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TRUNK_CHECK_OPENROAD)" ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
+	  TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core TREE_BLOCKS= HOLE_MARGINS="$(BANK_TRUNK_FENCE)" $(TRUNK_FENCE) ROUTE_END_ITERATION=$(BANK_ROUTE_END_ITERATION) \
+	  flow/common/trunk_rounds.sh $(BANK)/route/smu_bank_trunk.odb $(BANK)/route/smu_bank_trunk_checked.odb $(BANK)/trunk_rounds $(TRUNK_SESSIONS))
+	@grep '^trunk_rounds\|^check_trunk' $(BANK_LOGS)/route_trunk.log
+	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route/smu_bank_trunk_checked.odb STAGE_OUTPUT=$@ \
+	  $(ROUTE_OPENROAD) flow/bank/route_signal.tcl)
 	@cat $(BANK)/reports/route.txt
 
 # ECO rounds on the routed bank. The first starts from the route stage's

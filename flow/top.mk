@@ -269,11 +269,24 @@ $(TOP_CTS): $(TOP)/cts.stamp
 	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl $(TRUNK_SCRIPTS) flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl \
+	  flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
-	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN)
+	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN) \
+	  trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(TOP_TRUNK_FENCE)"
+# The trunk alone, its rounds until the trunk check passes, then the other
+# nets in a session of their own, since the router reads the design once.
+TOP_TRUNK_FENCE := M3 0.034 M4 0.08 M5 0.08
+TOP_TRUNK_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads 1 -no_init -exit
 $(TOP_ROUTED): $(TOP)/route.stamp
-	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
+	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) TRUNK_OUTPUT=$(TOP)/route/kaolin_smu_trunk.odb \
+	  $(TOP_OPENROAD) flow/top/route.tcl)
+	@$(call run,$(TOP_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TOP_TRUNK_OPENROAD)" ROUTE_OPENROAD="$(TOP_OPENROAD)" \
+	  TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank HOLE_MARGINS="$(TOP_TRUNK_FENCE)" $(TRUNK_FENCE) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  flow/common/trunk_rounds.sh $(TOP)/route/kaolin_smu_trunk.odb $(TOP)/route/kaolin_smu_trunk_checked.odb $(TOP)/trunk_rounds $(TRUNK_SESSIONS))
+	@grep '^trunk_rounds\|^check_trunk' $(TOP_LOGS)/route_trunk.log
+	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route/kaolin_smu_trunk_checked.odb STAGE_OUTPUT=$@ \
+	  $(TOP_OPENROAD) flow/top/route_signal.tcl)
 	@cat $(TOP)/reports/route.txt
 
 # ECO rounds on the routed top, on extracted parasitics. The first starts

@@ -27,10 +27,3 @@ check-slvt-top:
 	@mkdir -p $(CHECKS)
 	DATABASE=$(SLVT_TOP_DB) openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_top.log 2>&1 || { tail -n 5 $(CHECKS)/slvt_top.log; exit 1; }
 	@tail -n 1 $(CHECKS)/slvt_top.log
-
-# Self-test of the route stages' trunk hold on the placed bank, with its bad input
-.PHONY: check-trunk-hold
-check-trunk-hold:
-	@mkdir -p $(CHECKS)
-	DATABASE=build/bank/place/smu_bank.odb openroad -no_init -exit scripts/check_trunk_hold.tcl > $(CHECKS)/trunk_hold.log 2>&1 || { tail -n 5 $(CHECKS)/trunk_hold.log; exit 1; }
-	@grep '^check_trunk_hold' $(CHECKS)/trunk_hold.log

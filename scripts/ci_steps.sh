@@ -49,7 +49,6 @@ step floorplan make bank-check-floorplan
 step xprop make check-xprop
 step scan-shift make check-scan-bank
 step slvt make check-slvt-bank
-step trunk-hold make check-trunk-hold
 step bank-early signoff run signoff/smu_bank.toml --early build/bank/place/smu_bank.odb -j 4 --out "$out/bank-early"
 
 # top netlist against its constraints

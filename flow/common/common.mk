@@ -18,6 +18,22 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # FLOW_RUN tells the constraints that the flow, not the sign-off, reads them.
 FLOW_CORNER = SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow FLOW_RUN=1
 
+# Trunk rounds
+# Trunk nets that the trunk check fails after the trunk route are routed
+# again alone inside a layer fence (flow/common/trunk_reroute.tcl), in up to
+# TRUNK_SESSIONS sessions. The opening at each pin reaches PIN_MARGIN past
+# it. At 1.6 um two pins 2.7 um apart shared one opening, and the router
+# joined them on M3 past the check's pin access allowance of 2.0 um; at 1.0
+# um two openings meet only where their pins lie within the allowance.
+# Each level names its fence layers with the margin left around other nets'
+# wires on each: on M4 and M5 the fence counts as wide metal, which wants
+# 72 nm to a narrow wire, so 80 nm; on M3 end-of-line spacing wants 31 nm,
+# and 34 nm leaves no room for a wire (18 nm) with its spacing.
+TRUNK_SESSIONS := 12
+TRUNK_FENCE = PIN_MARGIN=1.0 REGION_MARGIN=3
+TRUNK_CHECK_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -threads 1 -no_init -exit
+TRUNK_SCRIPTS = flow/common/trunk_rounds.sh flow/common/trunk_reroute.tcl scripts/check_trunk_layers.tcl
+
 # run LOG COMMAND: keep the tool's output in LOG and show its tail on failure
 run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }; }
 

@@ -121,13 +121,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The trunk stays as the route stage left it, since routed with the other
+# nets it steps off its layers. A marker on a trunk net is left to the
+# neighbours' new wires.
+set trunk_kept 0
+dict for {name net} $marker_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
+    dict unset marker_nets $name
+    incr trunk_kept
+  }
+}
 dict for {name net} $marker_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets near them to route again"
+puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets near them to route again, $trunk_kept trunk nets kept"
 
 # Slew drivers
 # A net over the slew limit on extracted wires keeps its wires when only its

@@ -195,7 +195,8 @@ puts "eco: [dict size $sized] slew drivers sized, $bank_buffers of them bank out
 # obstruction. Its pin's M4 exit was taken by a neighbour's M4 jog, so the
 # router left the pin upward through the bank's edge. The ECO rounds took up
 # only nets with a pin near a marker, and that neighbour has none. Here every
-# net with a wire within 1 um of a marker is routed again.
+# net with a wire within 1 um of a marker is routed again, but the trunk,
+# which steps off its layers when routed with the other nets.
 #
 # A marker against a bank's obstruction is a wire or via pad that the router
 # set too near the bank's edge and kept there through every later session
@@ -239,7 +240,8 @@ if {[llength $marker_boxes] > 0} {
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
+    set rule [$net getNonDefaultRule]
+    if {$wire eq "NULL" || [$net isSpecial] || ($rule ne "NULL" && [string match clock_trunk* [$rule getName]])} {
       continue
     }
     set path_iterator [odb::dbWirePathItr]
