@@ -701,13 +701,26 @@ wires left markers at their vias that the router could not clear. The
 global router keeps only the trunk nets, which drive no register, on M5 and
 M6, so the leaves use every layer. The detailed router has no layer bound for
 one net, so at both levels the route stage routes the trunk nets alone first,
-along their guides on the trunk layers, and then the other nets around them
-(runs trunk-1 and trunk-2). In the release layouts the later routes leave
-the trunk as that first route drew it, and its steps off the trunk layers
-are that route's own (run trunk-3). Holding the trunk nets as special
-wiring through the later routes was tried there and taken out again: it
-changed none of the steps, and its copies lacked the router's patch
-rectangles, so the bank's sign-off found M4 spacing markers against them.
+along their guides on the trunk layers (runs trunk-1 and trunk-2). That route
+still leaves the trunk layers in a few places, and the later routes keep the
+trunk as it drew it (run trunk-3). The steps are the router's choice and not
+the floorplan's. The bank's two nets of release 1.2 (an M4 run at y = 69.5 um
+and an M4 step at (19.3, 27.4) um) lie where M6 is free and no strap, macro
+pin or other trunk net is near, and a trunk-only route of the same placement
+in a scratch session stepped off on another net instead (run trunk-5).
+
+So the route stage checks the trunk after that first route with the trunk
+check, and routes each net that fails again alone, with the layers below the
+trunk's blocked around it except within 1.0 um of its own pins and at the
+wires that other nets already have there. Nets whose pins lie near each
+other are taken in different sessions, so that one cannot pass through the
+other's openings, and the sessions go on until the check passes (at most 12,
+or the stage stops). The router reads the design once in a session, so the
+blockages are made before it runs and removed before the database is
+written, and the other nets are routed around the checked trunk in a session
+of their own. Holding the trunk nets as special wiring through the later
+routes was tried in run trunk-3 and is not used: it changed none of the
+steps.
 
 At the top the banks hang on a trunk of our own. It runs from a root buffer
 under the pin through a spine buffer to a centre buffer midway between the

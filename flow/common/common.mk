@@ -22,15 +22,16 @@ FLOW_CORNER = SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow FLOW_RUN=1
 # Trunk nets that the trunk check fails after the trunk route are routed
 # again alone inside a layer fence (flow/common/trunk_reroute.tcl), in up to
 # TRUNK_SESSIONS sessions. The opening at each pin reaches PIN_MARGIN past
-# it. At 1.6 um two pins 2.7 um apart shared one opening, and the router
-# joined them on M3 past the check's pin access allowance of 2.0 um; at 1.0
-# um two openings meet only where their pins lie within the allowance.
+# it, inside the check's pin access allowance of 2.0 um. A net that fails
+# again gets openings 0.2 um smaller for each session it had: two pins 2.0
+# um apart shared touching openings at 1.0 um, and the router joined them
+# on M3, 10 nm past the allowance.
 # Each level names its fence layers with the margin left around other nets'
 # wires on each: on M4 and M5 the fence counts as wide metal, which wants
 # 72 nm to a narrow wire, so 80 nm; on M3 end-of-line spacing wants 31 nm,
 # and 34 nm leaves no room for a wire (18 nm) with its spacing.
 TRUNK_SESSIONS := 12
-TRUNK_FENCE = PIN_MARGIN=1.0 REGION_MARGIN=3
+TRUNK_FENCE = PIN_MARGIN=1.0 PIN_MARGIN_STEP=0.2 MIN_PIN_MARGIN=0.4 REGION_MARGIN=3
 TRUNK_CHECK_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -threads 1 -no_init -exit
 TRUNK_SCRIPTS = flow/common/trunk_rounds.sh flow/common/trunk_reroute.tcl scripts/check_trunk_layers.tcl
 

@@ -46,10 +46,27 @@ if {![dict size $failed]} {
   error "trunk_reroute: no failed trunk net in $::env(CHECK_LOG)"
 }
 
+# Earlier sessions
+# A net that failed again after a session of its own gets openings smaller
+# by PIN_MARGIN_STEP for each session it had, down to MIN_PIN_MARGIN: the
+# router joined two pins 2.0 um apart on M3 through their touching openings.
+set attempts {}
+if {[file exists $::env(ATTEMPTS_FILE)]} {
+  set file [open $::env(ATTEMPTS_FILE)]
+  while {[gets $file name] >= 0} {
+    dict incr attempts $name
+  }
+  close $file
+}
+
+proc pin_margin {name} {
+  set tries [expr {[dict exists $::attempts $name] ? [dict get $::attempts $name] : 0}]
+  return [to_dbu [expr {max($::env(MIN_PIN_MARGIN), $::env(PIN_MARGIN) - $tries * $::env(PIN_MARGIN_STEP))}]]
+}
+
 # Pin openings and regions
 # A net's region is the box of its pins grown by REGION_MARGIN; the fence
 # stands only inside the regions of the nets being routed.
-set pin_margin [to_dbu $::env(PIN_MARGIN)]
 set region_margin [to_dbu $::env(REGION_MARGIN)]
 set openings {}
 set regions {}
@@ -67,6 +84,7 @@ foreach name [dict keys $failed] {
     set box [$bterm getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set pin_margin [pin_margin $name]
   dict set openings $name [lmap box $boxes {grow $box $pin_margin}]
   set xs [concat [lmap box $boxes {lindex $box 0}] [lmap box $boxes {lindex $box 2}]]
   set ys [concat [lmap box $boxes {lindex $box 1}] [lmap box $boxes {lindex $box 3}]]
@@ -101,7 +119,12 @@ foreach name $order {
     lappend group $name
   }
 }
-puts "trunk_reroute: [dict size $failed] failed nets, [llength $group] routed in this session: $group"
+puts "trunk_reroute: [dict size $failed] failed nets, [llength $group] routed in this session: [lmap name $group {format "%s (%.1f um)" $name [expr {[pin_margin $name] / double($dbu)}]}]"
+set file [open $::env(ATTEMPTS_FILE) a]
+foreach name $group {
+  puts $file $name
+}
+close $file
 
 # Wires of the group taken up, every other net's guides cleared
 set nets [lmap name $group {$block findNet $name}]

@@ -4,15 +4,15 @@
 # check passes on it.
 # Usage: trunk_rounds.sh INPUT_DB OUTPUT_DB WORK_DIR SESSIONS
 # Environment: CHECK_OPENROAD, ROUTE_OPENROAD, TRUNK_LAYERS, CLOCK_PORTS,
-# TREE_BLOCKS (may be empty), HOLE_MARGINS, PIN_MARGIN, REGION_MARGIN,
-# ROUTE_END_ITERATION
+# TREE_BLOCKS (may be empty), HOLE_MARGINS, PIN_MARGIN, PIN_MARGIN_STEP,
+# MIN_PIN_MARGIN, REGION_MARGIN, ROUTE_END_ITERATION
 set -u
 input=$1
 output=$2
 work=$3
 sessions=$4
 mkdir -p "$work"
-rm -f "$work"/round_*
+rm -f "$work"/round_* "$work"/attempts
 
 database=$input
 for ((round = 0; ; round++)); do
@@ -36,7 +36,7 @@ for ((round = 0; ; round++)); do
     exit 1
   fi
   next=$work/round_$((round + 1)).odb
-  if ! STAGE_INPUT=$database STAGE_OUTPUT=$next CHECK_LOG=$log DRC_FILE=$work/round_$((round + 1))_drc.rpt \
+  if ! STAGE_INPUT=$database STAGE_OUTPUT=$next CHECK_LOG=$log DRC_FILE=$work/round_$((round + 1))_drc.rpt ATTEMPTS_FILE=$work/attempts \
       $ROUTE_OPENROAD flow/common/trunk_reroute.tcl > "$work/round_$((round + 1)).log" 2>&1; then
     tail -n 20 "$work/round_$((round + 1)).log"
     exit 1

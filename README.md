@@ -122,7 +122,7 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 
 It runs the sign-off's lock, design, bench, mutant and coverage checks at both
 levels, checks the committed cases, takes the bank through placement with the
-flow's own checks, `make check-trunk-hold` and `signoff run --early`, and runs
+flow's own checks and `signoff run --early`, and runs
 the early check on the synthesized top. It ends with a line `N passed, N
 failed`.
 
