@@ -137,14 +137,15 @@ foreach net $nets {
   }
 }
 
-# The failed nets left for a later session keep their guides, which are put
-# back after the route.
+# The other nets keep their guides, which are put back after the route: the
+# router can move a trunk net that passed next to one that it routes, and
+# that net may then fail in a later session.
 set kept_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $group [$net getName]] >= 0} {
     continue
   }
-  if {[dict exists $failed [$net getName]]} {
+  if {[llength [$net getGuides]]} {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] \
