@@ -207,11 +207,16 @@ $(BANK_ECO2): $(BANK)/eco2.stamp
 	@$(call run,$(BANK_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(BANK)/eco/smu_bank.spef \
 	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
 	@cat $(BANK)/reports/eco2.txt
+# The slew stage also takes drivers within BANK_SLEW_ECO_MARGIN (ps) of the
+# data slew limit, which is read from the grade's constraints.
+BANK_DATA_SLEW_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]$$/\1/p' constraints/long_life_grade.tcl)
+BANK_SLEW_ECO_MARGIN := 3
 $(BANK)/eco_slew.stamp: $(BANK_ECO2) FORCE
 	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
-	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS)
+	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS) slew_margin=$(BANK_DATA_SLEW_LIMIT)/$(BANK_SLEW_ECO_MARGIN)
 $(BANK_FINAL): $(BANK)/eco_slew.stamp
 	@$(call run,$(BANK_LOGS)/eco_slew.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/eco2/smu_bank.spef \
+	  DATA_SLEW_LIMIT=$(BANK_DATA_SLEW_LIMIT) SLEW_ECO_MARGIN=$(BANK_SLEW_ECO_MARGIN) \
 	  STAGE_INPUT=$(BANK_ECO2) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/eco_slew.tcl)
 	@cat $(BANK)/reports/eco_slew.txt
 

@@ -19,9 +19,17 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 
 read_spef -corner slow $::env(SPEF_FILE)
 read_spef -corner fast $::env(SPEF_FILE)
+
+# Pins near the limit
+# The route after the resizing moves other pins' slews by a little: in run
+# trunk-5 two pins went from under the limit to 0.6 ps over it. Pins within
+# SLEW_ECO_MARGIN of the data limit are taken as well, under a limit that
+# is lowered for this report only.
+set_max_transition [expr {$::env(DATA_SLEW_LIMIT) - $::env(SLEW_ECO_MARGIN)}] [current_design]
 sta::with_output_to_variable violators {
   report_check_types -max_slew -violators -digits 1
 }
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 set report [open $reports/${report_prefix}_before.txt w]
 puts $report $violators
 close $report
