@@ -178,7 +178,7 @@ $(BANK_ROUTED): $(BANK)/route.stamp
 	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) TRUNK_OUTPUT=$(BANK)/route/smu_bank_trunk.odb \
 	  $(ROUTE_OPENROAD) flow/bank/route.tcl)
 	@$(call run,$(BANK_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TRUNK_CHECK_OPENROAD)" ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
-	  TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core TREE_BLOCKS= HOLE_MARGINS="$(BANK_TRUNK_FENCE)" $(TRUNK_FENCE) ROUTE_END_ITERATION=$(BANK_ROUTE_END_ITERATION) \
+	  TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core TREE_BLOCKS= HOLE_MARGINS="$(BANK_TRUNK_FENCE)" $(TRUNK_FENCE) \
 	  flow/common/trunk_rounds.sh $(BANK)/route/smu_bank_trunk.odb $(BANK)/route/smu_bank_trunk_checked.odb $(BANK)/trunk_rounds $(TRUNK_SESSIONS))
 	@grep '^trunk_rounds\|^check_trunk' $(BANK_LOGS)/route_trunk.log
 	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route/smu_bank_trunk_checked.odb STAGE_OUTPUT=$@ \

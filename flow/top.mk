@@ -282,7 +282,7 @@ $(TOP_ROUTED): $(TOP)/route.stamp
 	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) TRUNK_OUTPUT=$(TOP)/route/kaolin_smu_trunk.odb \
 	  $(TOP_OPENROAD) flow/top/route.tcl)
 	@$(call run,$(TOP_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TOP_TRUNK_OPENROAD)" ROUTE_OPENROAD="$(TOP_OPENROAD)" \
-	  TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank HOLE_MARGINS="$(TOP_TRUNK_FENCE)" $(TRUNK_FENCE) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank HOLE_MARGINS="$(TOP_TRUNK_FENCE)" $(TRUNK_FENCE) \
 	  flow/common/trunk_rounds.sh $(TOP)/route/kaolin_smu_trunk.odb $(TOP)/route/kaolin_smu_trunk_checked.odb $(TOP)/trunk_rounds $(TRUNK_SESSIONS))
 	@grep '^trunk_rounds\|^check_trunk' $(TOP_LOGS)/route_trunk.log
 	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route/kaolin_smu_trunk_checked.odb STAGE_OUTPUT=$@ \

@@ -30,8 +30,12 @@ FLOW_CORNER = SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow FLOW_RUN=1
 # wires on each: on M4 and M5 the fence counts as wide metal, which wants
 # 72 nm to a narrow wire, so 80 nm; on M3 end-of-line spacing wants 31 nm,
 # and 34 nm leaves no room for a wire (18 nm) with its spacing.
+# A session's router passes stop at TRUNK_PASSES: markers against the fence
+# cannot be mended and go with it (35 of them at the top, each later pass
+# about 90 s), and the signal route mends any others.
 TRUNK_SESSIONS := 12
-TRUNK_FENCE = PIN_MARGIN=1.0 PIN_MARGIN_STEP=0.2 MIN_PIN_MARGIN=0.4 REGION_MARGIN=3
+TRUNK_PASSES := 6
+TRUNK_FENCE = PIN_MARGIN=1.0 PIN_MARGIN_STEP=0.2 MIN_PIN_MARGIN=0.4 REGION_MARGIN=3 ROUTE_END_ITERATION=$(TRUNK_PASSES)
 TRUNK_CHECK_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -threads 1 -no_init -exit
 TRUNK_SCRIPTS = flow/common/trunk_rounds.sh flow/common/trunk_reroute.tcl scripts/check_trunk_layers.tcl
 
