@@ -734,6 +734,25 @@ pairs nearest the spine's centre line. The hub hangs on the centre buffer
 through a tap buffer, and below it the tree builder's tree reaches the hub's
 flops and clock gates.
 
+The spine has room for all of these nets on M7. The M7 supply pairs stand
+every 10.8 um, which leaves gaps of 9.2 um (about 140 tracks) between them,
+three of them in the spine. In the trunk's global route at most 19 trunk
+nets cross the spine on M7 at any of nine rows 30 to 340 um up (19 at y =
+230 um, north of the hub), the bank trunk's nets with double spacing among
+them, and the trunk is routed
+before any other net takes a track. The trunk route's steps off M6 and M7
+at the top have three causes, from a trunk-only route of release 1.2's
+placement in a scratch session (62 shapes on 29 nets, run trunk-5). The
+bank trunk's branches change M6 tracks through M5 beside their branch
+points (20 shapes on three nets), likely because the trunk rule's double
+spacing covers M6 and M7 and not M5, which we have not tested. The hub's
+delay chains and leaf buffers reach their pins with M3 runs 2.0 to 3.6 um
+long, just past the pin access allowance (17 nets). And a few upper hub
+nets run on M4 and M5 along the spine: one (``net43784``, behind a split
+buffer) got global guides on M4 and M5 and none on the clock layers, and
+two left their M7 guides. None of them lacks a track, so the trunk rounds
+above, and not a wider corridor, are the fix.
+
 The builder's tree is then mended in two ways. A leaf whose flops see more
 than 45 ps at the slow corner on placement estimates is split by location
 into groups of at most 40 um (width plus height), each behind its own
