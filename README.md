@@ -26,8 +26,16 @@ another run.
 
 - `smu_bank` gives SIGNOFF PASS with 29 checks. Its trunk check finds 4 wires
   and vias off M5 and M6.
-- `kaolin_smu` gives SIGNOFF PASS with 30 checks. Its trunk check finds 172
-  off M6 and M7, and flat timing across the hierarchy passes at aged SS and FF.
+- `kaolin_smu` gives SIGNOFF PASS with 30 checks. Its trunk check finds 178
+  shapes off M6 and M7 (172 wires and vias and 6 patches), and flat timing
+  across the hierarchy passes at aged SS and FF.
+
+The commits after the release change the flow. From eac2a9a the route
+stages route each trunk net that the trunk check fails again alone inside a
+layer fence, the top's ECO rounds leave the trunk nets in place, and the
+bank's slew stage also takes drivers within 3 ps of the limit. These have
+run only in run trunk-5 (`runs/trunk-5.rst`), scratch builds from release
+1.2's trees, not in a release.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,7 +47,7 @@ another run.
 | bank clock tree at aged SS | insertion 595 ps, skew 100 ps | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
 | bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.2 |
 | bank power at aged SS, sustained workload | | 12.9 mW | release-1.2 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off, on 2 of 29 nets (open) | release-1.2, trunk-3, `check-trunk-bank` |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off, on 2 of 29 nets (open); none in trunk-5's final layout | release-1.2, trunk-5, `check-trunk-bank` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks (lock, DRC, LVS, routing) | release-1.2 |
 | top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps), bank inputs +26.5 ps | release-1.2 |
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.2 |
@@ -53,7 +61,7 @@ another run.
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 172 off, 169 from the trunk route (open, best 54 in top-21) | release-1.2, trunk-3, `check-trunk-top` |
+| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); none after trunk-5's trunk rounds | release-1.2, trunk-5, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
@@ -85,14 +93,14 @@ is the floorplan of top-13.
 
 ## Open
 
-- Trunk layers (both rows in `signoff/pending`). The bank's 4 misses and 169
-  of the top's 172 are drawn by the trunk route, which routes the trunk nets
-  alone (run trunk-3), and the detailed router has no layer bound for one
-  net. Holding the trunk through later routes cannot mend them (runs trunk-3
-  and trunk-4), and a trunk drawn by script is not built.
-  `flow/common/trunk_hold.tcl` is kept unused for it. Since commit 13e8621
-  the trunk check also reads the router's patch rectangles, and on release
-  1.2's top it then finds 178 (six of them patches).
+- Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
+  route, which routes the trunk nets alone, leaves the bank's 4 misses and
+  most of the top's 178, and the later routes keep them (run trunk-3). The
+  router has no layer bound for one net, so the route stage now routes each
+  failed net again with the layers below the trunk's blocked around it
+  except at its own pins (run trunk-5). In that run the bank had no miss at
+  any stage and signed off, and the top's route stage ended its trunk with
+  none. The rows stay until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
