@@ -124,6 +124,13 @@ M7.
        but ECO round one left three bank-trunk nets unrouted, because the
        hold clears the held nets' guides and the release does not restore
        them. The top's sign-off failed on them.
+   * - trunk-5 (both levels, scratch builds from release 1.2's trees)
+     - each net that the trunk check fails routed again alone inside a
+       layer fence, open only at its own pins and at other nets' wires
+       (eac2a9a and later)
+     - The bank needed one session, had no miss at any later stage and
+       signed off (29 checks). The top needed seven sessions (175 shapes on
+       42 nets down to none).
 
 The full builds in between gave these counts. The bank went from 43 in
 bank-11 to 4 in bank-12, the layout of every release. At the top, top-21 left
@@ -131,8 +138,5 @@ bank-11 to 4 in bank-12, the layout of every release. At the top, top-21 left
 and 793 after its ECO stages, in an older flow whose ECO rounds routed the
 trunk again. Releases 1.0 to 1.2 left 172.
 
-What is left is a trunk drawn by script (a via stack over each buffer pin and
-the run on the trunk's two layers, with the trunk buffers on free tracks),
-which is not built. The hold procedures (``flow/common/trunk_hold.tcl``, with
-the self-test ``make check-trunk-hold``) are kept for it, so that the later
-routes leave the trunk as drawn.
+A trunk drawn by script was not built. The fence of trunk-5 made it
+unneeded, and the hold procedures were removed with their self-test.

@@ -134,3 +134,70 @@ drivers within 3 ps of the limit (seven of them in the second pass).
 The bank's setup margin is thin at +0.3 ps (the merge fold's carry chain,
 the bank's longest logic path, as in every release), and a release at
 eight routing threads will draw other wires.
+
+The top, route stage onward
+---------------------------
+
+A clone of the commit after the last fix (the pass limit, see below) with
+``build/`` in its own folder, seeded with release 1.2's top stages up to
+the tree and its bank (views and layout), ran ``make top-gds
+TOP_BANK_VIEWS=routed`` on cores 7 to 14 at eight threads, then the top's
+sign-off and ``make check-trunk-top``. Two earlier starts were stopped: the
+first in its fourth trunk session, on a net without guides (the router had
+moved it beside a routed net while it had passed, and the session had
+cleared its guides), and the second in its second session, whose 35
+markers against the fence cost about 90 s a pass over 20 passes. Every
+other net now keeps its guides through a session, and a session stops at
+six passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - trunk shapes off M6 and M7
+     - nets
+     - minutes
+   * - trunk route alone
+     - 175
+     - 42
+     - 9 (with the global route and repair)
+   * - trunk session 1 (10 nets)
+     - 143
+     - 36
+     - 8
+   * - session 2 (13 nets)
+     - 72
+     - 25
+     - 9
+   * - sessions 3 to 5
+     - 40, 16, 3
+     - 17, 9, 3
+     - 21
+   * - sessions 6 and 7
+     - 1, then 0
+     - 1, then 0
+     - 10
+   * - signal route
+     - 1 (``net44095``, an M3 run 2.54 um past its pin)
+     - 1
+     - 42
+
+The route stage took 99 minutes, against 50 in release 1.2, most of it in
+the seven trunk sessions: each runs the router's passes over the whole die
+for a few nets. After the signal route the flow's timing read setup -13.5
+ps and hold -14.8 ps at aged SS and +4.5 ps at FF (release 1.2: -34.6 ps,
++2.4 ps and +3.3 ps), with 7 router markers, all shorts into a bank's
+obstruction at its edge, which the first ECO round takes up.
+
+The signal route moved one trunk net, which had passed the check, off its
+layers. A trunk session on that database in a scratch session (all nets
+routed, openings at every other net's wires inside the net's region) put it
+back on M6 and M7 in 18 minutes, and the router's 30 markers at the end were
+all against the fence or the seven bank-edge shorts that were there before.
+The flow does not yet run a trunk session after the signal route.
+
+ECO round one then sized five clock drivers up one step for the clock-pin
+slew, among them ``clkbuf_1_0_0_clk_core_regs`` on the hub's trunk, and
+routed their nets again with the other changed nets. The top's ECO rounds
+route only the bank trunk's rule (``clock_trunk``) alone first, not the
+hub's (``clock_trunk_hub``).
