@@ -200,4 +200,31 @@ ECO round one then sized five clock drivers up one step for the clock-pin
 slew, among them ``clkbuf_1_0_0_clk_core_regs`` on the hub's trunk, and
 routed their nets again with the other changed nets. The top's ECO rounds
 route only the bank trunk's rule (``clock_trunk``) alone first, not the
-hub's (``clock_trunk_hub``).
+hub's (``clock_trunk_hub``), so those nets were routed with every other
+net, as in top-22's ECO rounds. Release 1.2's first round had sized three
+other clock drivers and no trunk buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - trunk shapes off M6 and M7
+     - flow's setup, TNS, hold at aged SS, hold at FF
+   * - trunk sessions
+     - 0
+     -
+   * - signal route
+     - 1 (``net44095``)
+     - -13.5 ps, -64.9 ps, -14.8 ps, +4.5 ps
+   * - ECO round one
+     - 122: ``clknet_0_clk_core_regs`` 81, ``clknet_1_0_0_clk_core_regs``
+       40, ``net44095`` 1
+     - -30.6 ps, -1,651.8 ps, +6.2 ps, +29.4 ps (release 1.2: -28.2 ps,
+       -1,414.0 ps, +7.9 ps, +23.8 ps)
+
+What this leaves for the flow: a trunk session after every route that can
+move the trunk (the signal route, each ECO round and the slew stage), on
+the database before fill, and the ECO rounds routing a changed trunk net of
+either rule alone first. Each of those sessions must then be split where
+the router runs, as the route stage was, because the router reads the
+design once in a session.

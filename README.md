@@ -61,7 +61,7 @@ run only in run trunk-5 (`runs/trunk-5.rst`), scratch builds from release
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); none after trunk-5's trunk rounds | release-1.2, trunk-5, `check-trunk-top` |
+| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-5: none after its trunk sessions, 122 after ECO round one | release-1.2, trunk-5, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
@@ -99,8 +99,11 @@ is the floorplan of top-13.
   router has no layer bound for one net, so the route stage now routes each
   failed net again with the layers below the trunk's blocked around it
   except at its own pins (run trunk-5). In that run the bank had no miss at
-  any stage and signed off, and the top's route stage ended its trunk with
-  none. The rows stay until a release passes the check.
+  any stage and signed off. At the top the trunk sessions left none, but the
+  signal route moved one trunk net and ECO round one, which resized a hub
+  trunk buffer, left 122. A trunk session after every later route, and the
+  ECO rounds routing changed hub trunk nets alone, are not yet in the flow.
+  The rows stay until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
