@@ -68,17 +68,24 @@ puts "eco: $tree_rules nets routed without the tree builder's rule"
 # route stage, the changed trunk nets are routed alone first, the other
 # changed nets' guides are cleared meanwhile, and a global route then gives
 # them guides again around the trunk.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
+# At the top the hub's trunk nets carry a rule of their own
+# (clock_trunk_hub), and a round that sizes a hub trunk buffer for the
+# clock-pin slew changes them too: routed with the rest, two such nets left
+# 121 shapes off M6 and M7 in run trunk-5.
+proc is_trunk {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]}]
+}
 set trunk_touched {}
 dict for {name net} $touched {
-  if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
+  if {[is_trunk $net]} {
     lappend trunk_touched $name
   }
 }
 puts "eco: [llength $trunk_touched] changed trunk nets routed first"
 if {[llength $trunk_touched]} {
   dict for {name net} $touched {
-    if {[$net getNonDefaultRule] ne $trunk_rule} {
+    if {![is_trunk $net]} {
       $net clearGuides
     }
   }
