@@ -221,6 +221,17 @@ other clock drivers and no trunk buffer.
        40, ``net44095`` 1
      - -30.6 ps, -1,651.8 ps, +6.2 ps, +29.4 ps (release 1.2: -28.2 ps,
        -1,414.0 ps, +7.9 ps, +23.8 ps)
+   * - ECO round two
+     - 122
+     - +6.1 ps, 0, +8.5 ps, +6.8 ps
+
+ECO round two took up the 6,489 nets near round one's 111 markers (release
+1.2's first round left none) and kept the 63 trunk nets among them in
+place. It left 1 marker, a short into ``u_bank4``'s obstruction at its
+edge, and the same 122 trunk shapes. The flow's figures were then setup
++6.1 ps, hold +8.5 ps at aged SS and +6.8 ps at FF. The run was stopped in
+the slew stage, so the top's sign-off and its final trunk check were not
+reached in this session.
 
 What this leaves for the flow: a trunk session after every route that can
 move the trunk (the signal route, each ECO round and the slew stage), on

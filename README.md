@@ -35,7 +35,10 @@ stages route each trunk net that the trunk check fails again alone inside a
 layer fence, the top's ECO rounds leave the trunk nets in place, and the
 bank's slew stage also takes drivers within 3 ps of the limit. These have
 run only in run trunk-5 (`runs/trunk-5.rst`), scratch builds from release
-1.2's trees, not in a release.
+1.2's trees, not in a release. In that run the bank signed off with its
+whole trunk on M5 and M6; the top was run through its second ECO round and
+not signed off. Commit f2bc6f0 (the ECO rounds routing a changed hub trunk
+net alone first) came after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
