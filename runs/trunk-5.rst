@@ -239,3 +239,13 @@ the database before fill, and the ECO rounds routing a changed trunk net of
 either rule alone first. Each of those sessions must then be split where
 the router runs, as the route stage was, because the router reads the
 design once in a session.
+
+Since then the ECO rounds route a changed trunk net of either rule alone
+first (f2bc6f0). A scratch ECO round one with that change, on this run's
+route database (seven threads), routed the two changed hub trunk nets alone
+first, with no marker left by that route, and was still in its route of the
+other nets when the run's time ended, so its trunk check was not read.
+
+Not run or not reached: the top's slew stage and sign-off, the own checks
+other than the trunk check (clock-pin slew, flat timing, summed IR drop),
+and any build at eight routing threads from an empty build folder.
