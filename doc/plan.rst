@@ -718,9 +718,16 @@ other's openings, and the sessions go on until the check passes (at most 12,
 or the stage stops). The router reads the design once in a session, so the
 blockages are made before it runs and removed before the database is
 written, and the other nets are routed around the checked trunk in a session
-of their own. Holding the trunk nets as special wiring through the later
-routes was tried in run trunk-3 and is not used: it changed none of the
-steps.
+of their own. A later route can move a trunk net again: in run trunk-5 the
+top's signal route moved one, and ECO round one, which resized a hub trunk
+buffer and routed its two nets with the others, left 122 shapes off M6 and
+M7. So every later route (the signal route, each ECO round and the slew
+stage) writes its database before fill, the trunk check and, where it
+fails, the same trunk sessions follow, and fill, extraction and the stage's
+reports come last in a session of their own. An ECO round routes the trunk
+nets that it changed alone first, at both levels and for both trunk rules.
+Holding the trunk nets as special wiring through the later routes was tried
+in run trunk-3 and is not used: it changed none of the steps.
 
 At the top the banks hang on a trunk of our own. It runs from a root buffer
 under the pin through a spine buffer to a centre buffer midway between the

@@ -167,23 +167,39 @@ $(BANK_CTS): $(BANK)/cts.stamp
 	@$(call run,$(BANK_LOGS)/hold_slow.log,$(BANK_ENV) HOLD_MARGIN=$(BANK_HOLD_MARGIN) STAGE_INPUT=$(BANK)/cts/smu_bank_tree.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/common/hold_slow.tcl)
 	@cat $(BANK)/reports/cts_tree.txt $(BANK)/reports/cts.txt $(BANK)/reports/hold_slow.txt
 
-$(BANK)/route.stamp: $(BANK_CTS) FORCE
-	@$(STAMP) $@ flow/bank/route.tcl flow/bank/route_signal.tcl $(TRUNK_SCRIPTS) flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
-	  $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) \
-	  fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(BANK_TRUNK_FENCE)"
-# The trunk alone, its rounds until the trunk check passes, then the other
-# nets in a session of their own, since the router reads the design once.
+# Trunk sessions after every route: the trunk check on the routed database
+# before fill, and trunk sessions until it passes (flow/common/trunk_rounds.sh).
+# bank_trunk NAME INPUT OUTPUT: logs/NAME_trunk.log, work folder trunk_rounds_NAME.
 BANK_TRUNK_FENCE := M3 0.034 M4 0.08
+BANK_TRUNK_SETTINGS = $(TRUNK_SCRIPTS) trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(BANK_TRUNK_FENCE)"
+BANK_TRUNK_ROUNDS = CHECK_OPENROAD="$(TRUNK_CHECK_OPENROAD)" ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
+  TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core TREE_BLOCKS= HOLE_MARGINS="$(BANK_TRUNK_FENCE)" $(TRUNK_FENCE) flow/common/trunk_rounds.sh
+define bank_trunk
+@$(call run,$(BANK_LOGS)/$(1)_trunk.log,$(BANK_TRUNK_ROUNDS) $(2) $(3) $(BANK)/trunk_rounds_$(1) $(TRUNK_SESSIONS))
+@grep '^trunk_rounds\|^check_trunk' $(BANK_LOGS)/$(1)_trunk.log
+endef
+# bank_finish PREFIX INPUT OUTPUT: fill, final database, extraction, reports
+define bank_finish
+@$(call run,$(BANK_LOGS)/$(1)_finish.log,$(BANK_ENV) $(BANK_ROUTE_ENV) REPORT_PREFIX=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) \
+	  $(ROUTE_OPENROAD) flow/bank/finish.tcl)
+@cat $(BANK)/reports/$(1).txt
+endef
+
+$(BANK)/route.stamp: $(BANK_CTS) FORCE
+	@$(STAMP) $@ flow/bank/route.tcl flow/bank/route_signal.tcl flow/bank/finish.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
+	  $(BANK_KIT) $(BANK_TIMING) $(BANK_CTS) clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) \
+	  fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) $(BANK_TRUNK_SETTINGS)
+# The trunk alone, its sessions until the trunk check passes, then the other
+# nets in a session of their own, since the router reads the design once,
+# the trunk check and sessions again, then fill and the final views.
 $(BANK_ROUTED): $(BANK)/route.stamp
 	@$(call run,$(BANK_LOGS)/route.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK_CTS) TRUNK_OUTPUT=$(BANK)/route/smu_bank_trunk.odb \
 	  $(ROUTE_OPENROAD) flow/bank/route.tcl)
-	@$(call run,$(BANK_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TRUNK_CHECK_OPENROAD)" ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
-	  TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk_core TREE_BLOCKS= HOLE_MARGINS="$(BANK_TRUNK_FENCE)" $(TRUNK_FENCE) \
-	  flow/common/trunk_rounds.sh $(BANK)/route/smu_bank_trunk.odb $(BANK)/route/smu_bank_trunk_checked.odb $(BANK)/trunk_rounds $(TRUNK_SESSIONS))
-	@grep '^trunk_rounds\|^check_trunk' $(BANK_LOGS)/route_trunk.log
-	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route/smu_bank_trunk_checked.odb STAGE_OUTPUT=$@ \
-	  $(ROUTE_OPENROAD) flow/bank/route_signal.tcl)
-	@cat $(BANK)/reports/route.txt
+	$(call bank_trunk,route,$(BANK)/route/smu_bank_trunk.odb,$(BANK)/route/smu_bank_trunk_checked.odb)
+	@$(call run,$(BANK_LOGS)/route_signal.log,$(BANK_ENV) $(BANK_ROUTE_ENV) STAGE_INPUT=$(BANK)/route/smu_bank_trunk_checked.odb \
+	  STAGE_OUTPUT=$(BANK)/route/smu_bank.odb $(ROUTE_OPENROAD) flow/bank/route_signal.tcl)
+	$(call bank_trunk,route_signal,$(BANK)/route/smu_bank.odb,$(BANK)/route/smu_bank_checked.odb)
+	$(call bank_finish,route,$(BANK)/route/smu_bank_checked.odb,$@)
 
 # ECO rounds on the routed bank. The first starts from the route stage's
 # database before fill, and each later one from the round before. A last
@@ -193,32 +209,36 @@ BANK_ECO2 := $(BANK)/eco2/smu_bank.odb
 BANK_ECO_SETTINGS = clock=$(BANK_CLOCK_LAYERS) adjustment=$(BANK_ROUTE_ADJUSTMENT) passes=$(BANK_ROUTE_END_ITERATION) \
   fill="$(BANK_FILL_CELLS)" margins=$(BANK_SETUP_MARGIN)/$(BANK_HOLD_MARGIN) port_buffer=$(BANK_PORT_BUFFER)
 BANK_ECO_RUN = $(BANK_ENV) $(BANK_ROUTE_ENV) PORT_BUFFER=$(BANK_PORT_BUFFER) $(ROUTE_OPENROAD) flow/bank/eco.tcl
+BANK_ECO_SCRIPTS = flow/bank/eco_route.tcl flow/bank/finish.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING)
 $(BANK)/eco.stamp: $(BANK_ROUTED) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
-	  $(BANK)/route/smu_bank.odb $(BANK)/routed/smu_bank.spef $(BANK_ECO_SETTINGS)
+	@$(STAMP) $@ flow/bank/eco.tcl $(BANK_ECO_SCRIPTS) \
+	  $(BANK)/route/smu_bank_checked.odb $(BANK)/routed/smu_bank.spef $(BANK_ECO_SETTINGS) $(BANK_TRUNK_SETTINGS)
 $(BANK_ECO): $(BANK)/eco.stamp
 	@$(call run,$(BANK_LOGS)/eco1.log,ECO_ROUND=1 SPEF_FILE=$(BANK)/routed/smu_bank.spef \
-	  STAGE_INPUT=$(BANK)/route/smu_bank.odb STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
-	@cat $(BANK)/reports/eco1.txt
+	  STAGE_INPUT=$(BANK)/route/smu_bank_checked.odb STAGE_OUTPUT=$(BANK)/eco/smu_bank_route.odb $(BANK_ECO_RUN))
+	$(call bank_trunk,eco1,$(BANK)/eco/smu_bank_route.odb,$(BANK)/eco/smu_bank_checked.odb)
+	$(call bank_finish,eco1,$(BANK)/eco/smu_bank_checked.odb,$@)
 $(BANK)/eco2.stamp: $(BANK_ECO) FORCE
-	@$(STAMP) $@ flow/bank/eco.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
-	  $(BANK_ECO) $(BANK)/eco/smu_bank.spef $(BANK_ECO_SETTINGS)
+	@$(STAMP) $@ flow/bank/eco.tcl $(BANK_ECO_SCRIPTS) \
+	  $(BANK_ECO) $(BANK)/eco/smu_bank.spef $(BANK_ECO_SETTINGS) $(BANK_TRUNK_SETTINGS)
 $(BANK_ECO2): $(BANK)/eco2.stamp
 	@$(call run,$(BANK_LOGS)/eco2.log,ECO_ROUND=2 SPEF_FILE=$(BANK)/eco/smu_bank.spef \
-	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$@ $(BANK_ECO_RUN))
-	@cat $(BANK)/reports/eco2.txt
+	  STAGE_INPUT=$(BANK_ECO) STAGE_OUTPUT=$(BANK)/eco2/smu_bank_route.odb $(BANK_ECO_RUN))
+	$(call bank_trunk,eco2,$(BANK)/eco2/smu_bank_route.odb,$(BANK)/eco2/smu_bank_checked.odb)
+	$(call bank_finish,eco2,$(BANK)/eco2/smu_bank_checked.odb,$@)
 # The slew stage also takes drivers within BANK_SLEW_ECO_MARGIN (ps) of the
 # data slew limit, which is read from the grade's constraints.
 BANK_DATA_SLEW_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]$$/\1/p' constraints/long_life_grade.tcl)
 BANK_SLEW_ECO_MARGIN := 3
 $(BANK)/eco_slew.stamp: $(BANK_ECO2) FORCE
-	@$(STAMP) $@ flow/bank/eco_slew.tcl flow/bank/eco_route.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(BANK_KIT) $(BANK_TIMING) \
-	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS) slew_margin=$(BANK_DATA_SLEW_LIMIT)/$(BANK_SLEW_ECO_MARGIN)
+	@$(STAMP) $@ flow/bank/eco_slew.tcl $(BANK_ECO_SCRIPTS) \
+	  $(BANK_ECO2) $(BANK)/eco2/smu_bank.spef $(BANK_ECO_SETTINGS) $(BANK_TRUNK_SETTINGS) slew_margin=$(BANK_DATA_SLEW_LIMIT)/$(BANK_SLEW_ECO_MARGIN)
 $(BANK_FINAL): $(BANK)/eco_slew.stamp
 	@$(call run,$(BANK_LOGS)/eco_slew.log,$(BANK_ENV) $(BANK_ROUTE_ENV) SPEF_FILE=$(BANK)/eco2/smu_bank.spef \
 	  DATA_SLEW_LIMIT=$(BANK_DATA_SLEW_LIMIT) SLEW_ECO_MARGIN=$(BANK_SLEW_ECO_MARGIN) \
-	  STAGE_INPUT=$(BANK_ECO2) STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) flow/bank/eco_slew.tcl)
-	@cat $(BANK)/reports/eco_slew.txt
+	  STAGE_INPUT=$(BANK_ECO2) STAGE_OUTPUT=$(BANK)/final/smu_bank_route.odb $(ROUTE_OPENROAD) flow/bank/eco_slew.tcl)
+	$(call bank_trunk,eco_slew,$(BANK)/final/smu_bank_route.odb,$(BANK)/final/smu_bank_checked.odb)
+	$(call bank_finish,eco_slew,$(BANK)/final/smu_bank_checked.odb,$@)
 
 # The register file has no layout in the platform, so its cell is let
 # through the merge empty and sign-off reads it as a black box.

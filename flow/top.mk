@@ -268,61 +268,83 @@ $(TOP_CTS): $(TOP)/cts.stamp
 	@$(call run,$(TOP_LOGS)/hold_slow.log,$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TRUNK_LAYER=$(TOP_TRUNK_LAYER) STAGE_INPUT=$(TOP)/cts/kaolin_smu_tree.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/common/hold_slow.tcl)
 	@cat $(TOP)/reports/cts_tree.txt $(TOP)/reports/cts.txt $(TOP)/reports/hold_slow.txt
 
+# Trunk sessions after every route: the trunk check on the routed database
+# before fill, and trunk sessions until it passes (flow/common/trunk_rounds.sh).
+# top_trunk NAME INPUT OUTPUT: logs/NAME_trunk.log, work folder trunk_rounds_NAME.
+TOP_TRUNK_FENCE := M3 0.034 M4 0.08 M5 0.08
+TOP_TRUNK_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads 1 -no_init -exit
+TOP_TRUNK_SETTINGS = $(TRUNK_SCRIPTS) trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(TOP_TRUNK_FENCE)"
+TOP_TRUNK_ROUNDS = CHECK_OPENROAD="$(TOP_TRUNK_OPENROAD)" ROUTE_OPENROAD="$(TOP_OPENROAD)" \
+  TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank HOLE_MARGINS="$(TOP_TRUNK_FENCE)" $(TRUNK_FENCE) flow/common/trunk_rounds.sh
+define top_trunk
+@$(call run,$(TOP_LOGS)/$(1)_trunk.log,$(TOP_TRUNK_ROUNDS) $(2) $(3) $(TOP)/trunk_rounds_$(1) $(TRUNK_SESSIONS))
+@grep '^trunk_rounds\|^check_trunk' $(TOP_LOGS)/$(1)_trunk.log
+endef
+# top_finish PREFIX INPUT OUTPUT: fill, final database, extraction, reports
+define top_finish
+@$(call run,$(TOP_LOGS)/$(1)_finish.log,$(TOP_ENV) $(TOP_ROUTE_ENV) REPORT_PREFIX=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) \
+  $(TOP_OPENROAD) flow/top/finish.tcl)
+@cat $(TOP)/reports/$(1).txt
+endef
+
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl $(TRUNK_SCRIPTS) flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl flow/top/finish.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl \
 	  flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
 	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN) \
-	  trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(TOP_TRUNK_FENCE)"
-# The trunk alone, its rounds until the trunk check passes, then the other
-# nets in a session of their own, since the router reads the design once.
-TOP_TRUNK_FENCE := M3 0.034 M4 0.08 M5 0.08
-TOP_TRUNK_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads 1 -no_init -exit
+	  $(TOP_TRUNK_SETTINGS)
+# The trunk alone, its sessions until the trunk check passes, then the other
+# nets in a session of their own, since the router reads the design once,
+# the trunk check and sessions again, then fill and the final views.
 $(TOP_ROUTED): $(TOP)/route.stamp
 	@$(call run,$(TOP_LOGS)/route.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP_CTS) TRUNK_OUTPUT=$(TOP)/route/kaolin_smu_trunk.odb \
 	  $(TOP_OPENROAD) flow/top/route.tcl)
-	@$(call run,$(TOP_LOGS)/route_trunk.log,CHECK_OPENROAD="$(TOP_TRUNK_OPENROAD)" ROUTE_OPENROAD="$(TOP_OPENROAD)" \
-	  TRUNK_LAYERS="M6 M7" CLOCK_PORTS="clk_core pclk" TREE_BLOCKS=smu_bank HOLE_MARGINS="$(TOP_TRUNK_FENCE)" $(TRUNK_FENCE) \
-	  flow/common/trunk_rounds.sh $(TOP)/route/kaolin_smu_trunk.odb $(TOP)/route/kaolin_smu_trunk_checked.odb $(TOP)/trunk_rounds $(TRUNK_SESSIONS))
-	@grep '^trunk_rounds\|^check_trunk' $(TOP_LOGS)/route_trunk.log
-	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route/kaolin_smu_trunk_checked.odb STAGE_OUTPUT=$@ \
-	  $(TOP_OPENROAD) flow/top/route_signal.tcl)
-	@cat $(TOP)/reports/route.txt
+	$(call top_trunk,route,$(TOP)/route/kaolin_smu_trunk.odb,$(TOP)/route/kaolin_smu_trunk_checked.odb)
+	@$(call run,$(TOP_LOGS)/route_signal.log,$(TOP_ENV) $(TOP_ROUTE_ENV) STAGE_INPUT=$(TOP)/route/kaolin_smu_trunk_checked.odb \
+	  STAGE_OUTPUT=$(TOP)/route/kaolin_smu.odb $(TOP_OPENROAD) flow/top/route_signal.tcl)
+	$(call top_trunk,route_signal,$(TOP)/route/kaolin_smu.odb,$(TOP)/route/kaolin_smu_checked.odb)
+	$(call top_finish,route,$(TOP)/route/kaolin_smu_checked.odb,$@)
 
 # ECO rounds on the routed top, on extracted parasitics. The first starts
 # from the route stage's database before fill, the second from the first's.
 # The first repairs hold at aged SS in a session of that corner alone, the
 # second at FF on fresh cells, to a margin: the route after the repair took
-# top-22's last 1.6 ps at FF, and a third round to 3 ps closed it.
+# top-22's last 1.6 ps at FF, and a third round to 3 ps closed it. Each
+# round's markers are those of its own route; a trunk session's are not
+# passed on.
 TOP_ECO_FAST_HOLD_MARGIN := 3
 TOP_ECO_SETTINGS = clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
-  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) bank_input=$(TOP_ECO_BANK_INPUT_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW)
-TOP_ECO_SCRIPTS = flow/top/eco.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
+  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margin=$(TOP_ECO_SETUP_MARGIN) bank_input=$(TOP_ECO_BANK_INPUT_MARGIN) clock_slew=$(TOP_ECO_CLOCK_SLEW) \
+  $(TOP_TRUNK_SETTINGS)
+TOP_ECO_SCRIPTS = flow/bank/eco_route.tcl flow/top/finish.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl
 TOP_ECO_RUN = $(TOP_ENV) $(TOP_ROUTE_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) BANK_INPUT_MARGIN=$(TOP_ECO_BANK_INPUT_MARGIN) CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW) $(TOP_OPENROAD) flow/top/eco.tcl
 $(TOP)/eco.stamp: $(TOP_ROUTED) FORCE
-	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
-	  $(TOP)/route/kaolin_smu.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS) hold=slow
+	@$(STAMP) $@ flow/top/eco.tcl $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
+	  $(TOP)/route/kaolin_smu_checked.odb $(TOP)/routed/kaolin_smu.spef $(TOP)/reports/route_drc.rpt $(TOP_ECO_SETTINGS) hold=slow
 $(TOP_ECO): $(TOP)/eco.stamp
 	@$(call run,$(TOP_LOGS)/eco1.log,ECO_ROUND=1 ECO_HOLD_CORNER=slow SPEF_FILE=$(TOP)/routed/kaolin_smu.spef DRC_FILE=$(TOP)/reports/route_drc.rpt \
-	  STAGE_INPUT=$(TOP)/route/kaolin_smu.odb STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
-	@cat $(TOP)/reports/eco1.txt
+	  STAGE_INPUT=$(TOP)/route/kaolin_smu_checked.odb STAGE_OUTPUT=$(TOP)/eco/kaolin_smu_route.odb $(TOP_ECO_RUN))
+	$(call top_trunk,eco1,$(TOP)/eco/kaolin_smu_route.odb,$(TOP)/eco/kaolin_smu_checked.odb)
+	$(call top_finish,eco1,$(TOP)/eco/kaolin_smu_checked.odb,$@)
 $(TOP)/eco2.stamp: $(TOP_ECO) FORCE
-	@$(STAMP) $@ $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
+	@$(STAMP) $@ flow/top/eco.tcl $(TOP_ECO_SCRIPTS) $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) \
 	  $(TOP_ECO) $(TOP)/eco/kaolin_smu.spef $(TOP)/reports/eco1_drc.rpt $(TOP_ECO_SETTINGS) hold=$(TOP_ECO_FAST_HOLD_MARGIN)
 $(TOP_ECO2): $(TOP)/eco2.stamp
 	@$(call run,$(TOP_LOGS)/eco2.log,ECO_ROUND=2 ECO_HOLD_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) SPEF_FILE=$(TOP)/eco/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco1_drc.rpt \
-	  STAGE_INPUT=$(TOP_ECO) STAGE_OUTPUT=$@ $(TOP_ECO_RUN))
-	@cat $(TOP)/reports/eco2.txt
+	  STAGE_INPUT=$(TOP_ECO) STAGE_OUTPUT=$(TOP)/eco2/kaolin_smu_route.odb $(TOP_ECO_RUN))
+	$(call top_trunk,eco2,$(TOP)/eco2/kaolin_smu_route.odb,$(TOP)/eco2/kaolin_smu_checked.odb)
+	$(call top_finish,eco2,$(TOP)/eco2/kaolin_smu_checked.odb,$@)
 
 # A last stage sizes the drivers that the rounds leave over the slew limit
 # and routes the leftover markers again.
 $(TOP)/eco_slew.stamp: $(TOP_ECO2) FORCE
-	@$(STAMP) $@ flow/top/eco_slew.tcl flow/bank/eco_route.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl \
+	@$(STAMP) $@ flow/top/eco_slew.tcl $(TOP_ECO_SCRIPTS) \
 	  $(TOP_KIT) $(TOP_TIMING) $(TOP_CORNER_VIEWS) $(TOP_ECO2) $(TOP)/eco2/kaolin_smu.spef $(TOP)/reports/eco2_drc.rpt $(TOP_ECO_SETTINGS) slew=$(TOP_ECO_SLEW_TARGET)
 $(TOP_FINAL): $(TOP)/eco_slew.stamp
 	@$(call run,$(TOP_LOGS)/eco_slew.log,SPEF_FILE=$(TOP)/eco2/kaolin_smu.spef DRC_FILE=$(TOP)/reports/eco2_drc.rpt SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
-	  STAGE_INPUT=$(TOP_ECO2) STAGE_OUTPUT=$@ $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/eco_slew.tcl)
-	@cat $(TOP)/reports/eco_slew.txt
+	  STAGE_INPUT=$(TOP_ECO2) STAGE_OUTPUT=$(TOP)/final/kaolin_smu_route.odb $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/eco_slew.tcl)
+	$(call top_trunk,eco_slew,$(TOP)/final/kaolin_smu_route.odb,$(TOP)/final/kaolin_smu_checked.odb)
+	$(call top_finish,eco_slew,$(TOP)/final/kaolin_smu_checked.odb,$@)
 
 # GDS
 # The banks come in as the bank's own GDS, and the register file inside

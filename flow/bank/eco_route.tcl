@@ -1,4 +1,4 @@
-# The end of every smu_bank ECO stage: placement of the changed cells, their wires, the route, fill and the final views
+# The end of every ECO stage at both levels: placement of the changed cells, their wires and the route
 # Placement of new and resized cells
 # Every other cell is locked, so that only the changed ones move.
 # Cells that were locked before (taps, end caps) stay locked.
@@ -123,37 +123,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 check_antennas -report_file $reports/${report_prefix}_antennas.txt
 
-# Fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Final database
+# Routed database
+# Fill, extraction and reports follow in a session of their own
+# (flow/bank/finish.tcl, flow/top/finish.tcl), after the trunk check and
+# any trunk sessions on this database.
 file mkdir [file dirname $::env(STAGE_OUTPUT)]
 write_db $::env(STAGE_OUTPUT)
-write_def [file rootname $::env(STAGE_OUTPUT)].def
-write_verilog [file rootname $::env(STAGE_OUTPUT)].v
-
-# Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-# Reports
-sta::with_output_to_variable area {
-  report_design_area
-}
-set report [open $reports/${report_prefix}.txt w]
-puts $report [string trim $area]
-close $report
-report_worst_slack -max -digits 1 >> $reports/${report_prefix}.txt
-report_tns -digits 1 >> $reports/${report_prefix}.txt
-report_hold $reports/${report_prefix}.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/${report_prefix}.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1 > $reports/${report_prefix}_paths.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/${report_prefix}_paths.txt
-write_clock_figures $reports/${report_prefix}_tree.txt
-write_cell_counts $reports/${report_prefix}_cells.txt

@@ -247,14 +247,9 @@ if {$slow_hold} {
   repair_hold_fresh [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 }
 
-# Placement, wires, route, fill and final views
-# The tail is the bank's. It writes its clock report through
-# write_clock_figures, which at the top is the tree report across the
-# hierarchy.
-proc write_clock_figures {file} {
-  write_tree_figures $file
-}
+# Placement, wires and route
+# The tail is the bank's; fill and the final views follow in
+# flow/top/finish.tcl, after the trunk check.
 set moved {}
 set report_prefix eco$round
 source flow/bank/eco_route.tcl
-write_worst_paths $reports/${report_prefix}_worst.txt

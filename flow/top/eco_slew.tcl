@@ -264,15 +264,13 @@ dict for {name net} $marker_nets {
 }
 puts "eco: [llength $marker_boxes] markers, [dict size $marker_nets] nets with wires near them to route again"
 
-# Placement, wires, route, fill and final views
-proc write_clock_figures {file} {
-  write_tree_figures $file
-}
+# Placement, wires and route
+# Fill and the final views follow in flow/top/finish.tcl, after the trunk
+# check.
 source flow/bank/eco_route.tcl
-write_worst_paths $reports/${report_prefix}_worst.txt
 
 # The markers' blockages stay in the database as routing blockages, as the
-# route stage's keep-outs do; the GDS carries neither. The database is not
-# written again after the extraction, which drops the wires' patches: a
+# route stage's keep-outs do; the GDS carries neither. The final database is
+# not written again after the extraction, which drops the wires' patches: a
 # second write in top-23 lost 18,625 M2 minimum-area patches.
 puts "eco: [llength $bank_blockages] marker blockages left in the database"
