@@ -38,7 +38,9 @@ run only in run trunk-5 (`runs/trunk-5.rst`), scratch builds from release
 1.2's trees, not in a release. In that run the bank signed off with its
 whole trunk on M5 and M6; the top was run through its second ECO round and
 not signed off. Commit f2bc6f0 (the ECO rounds routing a changed hub trunk
-net alone first) came after it.
+net alone first) came after it, and from 60a7ade the trunk check and its
+sessions also follow the signal route, each ECO round and the slew stage,
+before fill; neither has run through a whole flow yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -104,9 +106,10 @@ is the floorplan of top-13.
   except at its own pins (run trunk-5). In that run the bank had no miss at
   any stage and signed off. At the top the trunk sessions left none, but the
   signal route moved one trunk net and ECO round one, which resized a hub
-  trunk buffer, left 122. A trunk session after every later route, and the
-  ECO rounds routing changed hub trunk nets alone, are not yet in the flow.
-  The rows stay until a release passes the check.
+  trunk buffer, left 122. The flow now has a trunk session after every
+  later route, and the ECO rounds route changed hub trunk nets alone
+  (f2bc6f0, 60a7ade); neither has run through a whole flow. The rows stay
+  until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
