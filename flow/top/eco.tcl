@@ -190,7 +190,12 @@ puts "eco: [dict size $upsized] slew drivers up one step"
 # see. After the route of top-16, 14 clock pins were over 60 ps at aged SS.
 # The trunk's buffers are left alone: a resized cell's nets are routed again,
 # and in top-16 the centre buffer's net came back with 88 um on M5 and
-# 143 ps at the south buffer.
+# 143 ps at the south buffer. So are the drivers of the hub's trunk nets
+# (rule clock_trunk_hub): in run trunk-5 round one sized
+# clkbuf_1_0_0_clk_core_regs up for 55.9 ps at its loads (buffer inputs,
+# under the 60 ps limit), and its two nets, routed again alone after the
+# signal route, came back with 125 shapes off M6 and M7, which trunk
+# sessions in the routed design made worse (140).
 set clock_upsized {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -203,6 +208,10 @@ foreach inst [$block getInsts] {
   }
   set net [$output getNet]
   if {$net eq "NULL"} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
     continue
   }
   set worst 0.0
