@@ -271,7 +271,7 @@ $(TOP_CTS): $(TOP)/cts.stamp
 # Trunk sessions after every route: the trunk check on the routed database
 # before fill, and trunk sessions until it passes (flow/common/trunk_rounds.sh).
 # top_trunk NAME INPUT OUTPUT: logs/NAME_trunk.log, work folder trunk_rounds_NAME.
-TOP_TRUNK_FENCE := M3 0.034 M4 0.08 M5 0.08
+TOP_TRUNK_FENCE := M2 0.034 M3 0.034 M4 0.08 M5 0.08
 TOP_TRUNK_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads 1 -no_init -exit
 TOP_TRUNK_SETTINGS = $(TRUNK_SCRIPTS) trunk_sessions=$(TRUNK_SESSIONS) $(TRUNK_FENCE) fence="$(TOP_TRUNK_FENCE)"
 TOP_TRUNK_ROUNDS = CHECK_OPENROAD="$(TOP_TRUNK_OPENROAD)" ROUTE_OPENROAD="$(TOP_OPENROAD)" \

@@ -28,8 +28,10 @@ FLOW_CORNER = SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow FLOW_RUN=1
 # on M3, 10 nm past the allowance.
 # Each level names its fence layers with the margin left around other nets'
 # wires on each: on M4 and M5 the fence counts as wide metal, which wants
-# 72 nm to a narrow wire, so 80 nm; on M3 end-of-line spacing wants 31 nm,
-# and 34 nm leaves no room for a wire (18 nm) with its spacing.
+# 72 nm to a narrow wire, so 80 nm; on M2 and M3 end-of-line spacing wants
+# 31 nm, and 34 nm leaves no room for a wire (18 nm) with its spacing. The
+# top fences M2 as well: in the first start of release 1.3 the router
+# carried clknet_1_1_0_clk_core_regs 6.8 um along M2 under the fence.
 # A session's router passes stop at TRUNK_PASSES: markers against the fence
 # cannot be mended and go with it (35 of them at the top, each later pass
 # about 90 s), and the signal route mends any others.

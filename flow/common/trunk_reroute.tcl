@@ -34,11 +34,18 @@ proc overlaps {a b} {
 }
 
 # Failed nets
+# Each failed shape's box is kept with its net: the net's region covers it.
 set failed {}
 set file [open $::env(CHECK_LOG)]
 while {[gets $file line] >= 0} {
   if {[regexp {^FAIL ([^:]+):} $line -> name]} {
-    dict set failed $name 1
+    if {[regexp {at \(([-0-9.]+) ([-0-9.]+)\) to \(([-0-9.]+) ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      dict lappend failed $name [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    } elseif {[string match "*: trunk net without wires" $line]} {
+      dict lappend failed $name
+    } else {
+      error "trunk_reroute: no box in the check's line: $line"
+    }
   }
 }
 close $file
@@ -65,8 +72,11 @@ proc pin_margin {name} {
 }
 
 # Pin openings and regions
-# A net's region is the box of its pins grown by REGION_MARGIN; the fence
-# stands only inside the regions of the nets being routed.
+# A net's region is the box of its pins, its global route guides and its
+# failed shapes, grown by REGION_MARGIN; the fence stands only inside the
+# regions of the nets being routed. In the first start of release 1.3 the
+# region was the pins' box alone, and net43937 ran 27.8 um on M5 just
+# outside it through five sessions.
 set region_margin [to_dbu $::env(REGION_MARGIN)]
 set openings {}
 set regions {}
@@ -86,6 +96,11 @@ foreach name [dict keys $failed] {
   }
   set pin_margin [pin_margin $name]
   dict set openings $name [lmap box $boxes {grow $box $pin_margin}]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend boxes {*}[dict get $failed $name]
   set xs [concat [lmap box $boxes {lindex $box 0}] [lmap box $boxes {lindex $box 2}]]
   set ys [concat [lmap box $boxes {lindex $box 1}] [lmap box $boxes {lindex $box 3}]]
   dict set regions $name [grow [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
@@ -93,13 +108,26 @@ foreach name [dict keys $failed] {
 }
 
 # Group of nets that lie apart
-# Largest region first. A net joins the group when none of its openings
-# lies in a member's region and none of a member's openings in its own.
+# Fewest earlier sessions first, then largest region. A net joins the group
+# when none of its openings lies in a member's region and none of a member's
+# openings in its own. With the largest region first alone, the first start
+# of release 1.3 took clknet_1_1_0_clk_core_regs and net43937 in five
+# sessions running, both failing again, and never reached eight other
+# failed nets whose regions meet theirs (clknet_0_clk_core among them).
 proc region_area {name} {
   lassign [dict get $::regions $name] x0 y0 x1 y1
   return [expr {double($x1 - $x0) * ($y1 - $y0)}]
 }
-set order [lsort -command {apply {{a b} {expr {[region_area $b] > [region_area $a] ? 1 : -1}}}} [dict keys $failed]]
+proc tries {name} {
+  return [expr {[dict exists $::attempts $name] ? [dict get $::attempts $name] : 0}]
+}
+proc before {a b} {
+  if {[tries $a] != [tries $b]} {
+    return [expr {[tries $a] - [tries $b]}]
+  }
+  return [expr {[region_area $b] > [region_area $a] ? 1 : -1}]
+}
+set order [lsort -command before [dict keys $failed]]
 set group {}
 foreach name $order {
   set apart 1
