@@ -3,7 +3,12 @@
 # follow a route (flow/common/trunk_rounds.sh) run between the route and
 # this one. REPORT_PREFIX names the stage's reports. The session reads the
 # constraints without the ECO rounds' bank input margin, so its figures are
-# those of the constraints as written.
+# those of the constraints as written, and reads them after the extraction,
+# as the ECO rounds do: at_mean_arrival picks the port budgets' reference
+# register from the latencies that the session has when the constraints are
+# read. Read before it, on trunk-5's ECO round one, the worst path (scan_en
+# to the pclk scan enables, a bound that only the flow times) read -56.6 ps,
+# against -30.6 ps in the round's own session.
 source flow/top/views.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
@@ -12,9 +17,6 @@ source flow/common/hold.tcl
 read_top_repair_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $rc_script
-set_wire_rc -clock -layer $::env(TRUNK_LAYER)
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -50,6 +52,9 @@ set spef [file rootname $::env(STAGE_OUTPUT)].spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_sdc $::env(SDC_FILE)
+source $rc_script
+set_wire_rc -clock -layer $::env(TRUNK_LAYER)
 
 # Reports
 sta::with_output_to_variable area {

@@ -1,0 +1,117 @@
+trunk-6: the first start of release 1.3, and the trunk sessions after it
+========================================================================
+
+Commit 60a7ade put the trunk check, and trunk sessions where it fails,
+after every route at both levels: the trunk route, the signal route, each
+ECO round and the slew stage, each writing its database before fill, with
+fill, extraction and the stage's reports in a session of their own
+(``flow/bank/finish.tcl``, ``flow/top/finish.tcl``). This record covers
+three things: scratch sessions on run trunk-5's databases that tried the
+new stage ends before any release, the first start of release 1.3 at
+60a7ade, which was stopped in the top's route stage, and a scratch run of
+the top with the fixes that followed (78ae305 and 43e0b15), from that
+start's tree stage.
+
+Scratch sessions on trunk-5's databases
+---------------------------------------
+
+Copies of trunk-5's build folders, seven threads on cores 0 to 6, and the
+top on release 1.2's bank views as in trunk-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - bank and top finishing sessions on the route stage's databases
+     - the route reports' area, setup, hold and slew lines equal trunk-5's
+       (which ran fill and extraction in the route session), and the top's
+       trunk length report is equal
+   * - bank ECO round one, its trunk check and finishing session
+     - 0 changed trunk nets; the check passes; the report's first lines
+       equal trunk-5's
+   * - top trunk session after the signal route
+     - 1 shape on 1 net (``net44095``, M3 2.54 um past its pin) to none in
+       one session
+   * - top ECO round one at 60a7ade
+     - resized the hub trunk buffer ``clkbuf_1_0_0_clk_core_regs`` (its
+       loads, clock buffer inputs, at 55.9 ps at aged SS on the route
+       stage's extraction, over the rounds' 55 ps target and under the
+       60 ps limit) and routed its two nets alone first: that route left no
+       marker, but 125 shapes off M6 and M7 on ``clknet_0_clk_core_regs``
+       (85) and ``clknet_1_0_0_clk_core_regs`` (40)
+   * - the trunk session after it
+     - took ``clknet_1_0_0_clk_core_regs`` alone in a fence that, in the
+       routed design, had 40,661 openings at other nets' wires on M3,
+       14,012 on M4 and 5,784 on M5, and left 140 shapes (55 on that net);
+       stopped in the next session
+
+Once the signal route has filled M6 and M7 beside the hub's trunk nets,
+a trunk net routed again has no room on its layers near its pins, and the
+fence is open wherever another net's wire lies. So the ECO rounds now leave
+the drivers of the hub's trunk nets at their size (43e0b15), as they
+already left the bank trunk's buffers; the trunk session after a later
+route stays as the check's net for a net that a route moves.
+
+First start of release 1.3
+--------------------------
+
+A fresh clone at 60a7ade (``/var/cache/kaolin_rel13/repo``), ``build/``
+linked to an empty folder, the locked limits beside the clone, and the
+release's pinned threads and cores (six for the bank's stages on cores 8 to
+13, eight for routing and the top on cores 7 to 14). ``make signoff``
+started on 2026-12-27 at 02:35 UTC and was stopped by hand at 04:57 in the
+top's route stage, in its sixth trunk session, for the reason below.
+
+The bank ran to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - trunk route, then trunk sessions
+     - 4 shapes on 2 nets (``delaynet_12_clk_core``,
+       ``clknet_leaf_11_clk_core``) to none in one session
+   * - trunk check after the signal route, ECO rounds one and two and the
+       slew stage
+     - passes each time; no ECO round changed a trunk net
+   * - bank layout and views
+     - pass (02:35 to 04:00; the route stage about 50 minutes)
+   * - bank sign-off
+     - SIGNOFF PASS, 34 checks: setup +0.1 ps at aged SS
+       (``u_pipeline.result_merge_hi_reg`` to ``rsp1_data[3]_reg``, the
+       merge fold's carry chain, as in release 1.2), hold +8.8 ps at FF
+       (``u_pipeline.exe_position[2]_reg`` to
+       ``u_pipeline.result_position[2]_reg``); power 12.87 mW; IR drop
+       0.37%; clock skew 60.4 ps
+   * - four-state reset, scan shift, SLVT share
+     - pass (SLVT 0.27%)
+   * - trunk check on the final bank
+     - pass: every trunk wire, via and patch of 29 nets is on M5 or M6 or
+       is pin access (898 pin access shapes, at most 1.60 um past a pin)
+   * - clock-pin slew
+     - pass: 50.2 ps at aged SS (a macro write gate's clock buffer), 42.1
+       ps at TT, 41.5 ps at FF
+
+At the top, the trunk route left 130 shapes off M6 and M7 on 34 nets.
+The sessions took them to 95 on 21 nets, 90 on 18, 86 on 14 and 84 on
+12, and the fifth session took the same two nets as the four before it.
+The order put the largest region first, and two nets failed in every
+session: ``clknet_1_1_0_clk_core_regs`` with one M2 run of 6.8 um under the
+fence (M2 was not fenced), and ``net43937`` with an M5 run of 27.8 um at
+x = 147.66 um, which lay outside its region, the box of its pins grown by
+3 um. Their regions met those of eight other failed nets, which no session
+ever took: ``clknet_0_clk_core`` (39 shapes), ``net43787`` (14),
+``net43737`` (8), ``clknet_leaf_0_clk_core`` (7) and four others. The
+stage would have stopped at its twelfth session with the check failing,
+so the start was stopped. Commit 78ae305 grows each net's region over its
+global route guides and its failed shapes, puts the nets with the fewest
+earlier sessions first, and fences M2 at the top.
+
+Scratch top at 78ae305
+----------------------
+
+The top's stages through the tree stage of the first start (their stamps
+equal), the bank and its views of that start, and the fixed flow from the
+route stage on, at the release's threads and cores; started at 04:58.
