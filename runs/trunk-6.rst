@@ -79,7 +79,7 @@ The bank ran to its end:
    * - bank layout and views
      - pass (02:35 to 04:00; the route stage about 50 minutes)
    * - bank sign-off
-     - SIGNOFF PASS, 34 checks: setup +0.1 ps at aged SS
+     - SIGNOFF PASS, 29 checks (and 5 not applicable): setup +0.1 ps at aged SS
        (``u_pipeline.result_merge_hi_reg`` to ``rsp1_data[3]_reg``, the
        merge fold's carry chain, as in release 1.2), hold +8.8 ps at FF
        (``u_pipeline.exe_position[2]_reg`` to
@@ -115,3 +115,39 @@ Scratch top at 78ae305
 The top's stages through the tree stage of the first start (their stamps
 equal), the bank and its views of that start, and the fixed flow from the
 route stage on, at the release's threads and cores; started at 04:58.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - trunk route (04:58 to 05:09)
+     - 130 shapes off M6 and M7 on 34 nets, as in the first start
+   * - trunk sessions (05:09 to 05:50)
+     - 130 on 34 nets, 65 on 22, 33 on 12, 13 on 7, 2 on 2, then none: the
+       check passes after five sessions. The first session took 15 nets,
+       ``clknet_0_clk_core``, ``net43937``, ``net43737``, ``net43739`` and
+       ``net43784`` among them, and none of these failed again
+   * - signal route (05:50 to 06:43), trunk check after it
+     - passes; no session needed
+   * - finishing session (to 06:47)
+     - flow setup -12.5 ps, hold -8.3 ps at aged SS and +3.9 ps at FF,
+       before the ECO rounds; the route stage took 109 minutes in all
+   * - ECO round one
+     - 2 markers, 100 nets near them routed again, 104 data and 5 clock
+       drivers up one step (none of them on a trunk net), 0 changed trunk
+       nets; one route attempt stopped on a pin without access
+       (``dispatch_opa[81]_reg``) and its 5 nets were routed again; the
+       trunk check passes; flow setup -0.4 ps, hold +11.5 ps at aged SS and
+       +6.1 ps at FF
+
+The bank, again, at 78ae305
+---------------------------
+
+The bank from the first start's tree stage, with the route stage on of
+78ae305, at the release's thread counts (six for the flow's stages, eight
+for routing) on cores 0 to 6, beside the scratch top. The trunk sessions'
+databases differ from the first start's in their bytes, but the final DEF
+and netlist equal the first start's byte for byte, and the sign-off gives
+the same figures: SIGNOFF PASS, 29 checks, setup +0.1 ps, hold +8.8 ps,
+12.87 mW, IR drop 0.37%; the trunk check on the final bank passes.
