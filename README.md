@@ -30,17 +30,19 @@ another run.
   shapes off M6 and M7 (172 wires and vias and 6 patches), and flat timing
   across the hierarchy passes at aged SS and FF.
 
-The commits after the release change the flow. From eac2a9a the route
-stages route each trunk net that the trunk check fails again alone inside a
-layer fence, the top's ECO rounds leave the trunk nets in place, and the
-bank's slew stage also takes drivers within 3 ps of the limit. These have
-run only in run trunk-5 (`runs/trunk-5.rst`), scratch builds from release
-1.2's trees, not in a release. In that run the bank signed off with its
-whole trunk on M5 and M6; the top was run through its second ECO round and
-not signed off. Commit f2bc6f0 (the ECO rounds routing a changed hub trunk
-net alone first) came after it, and from 60a7ade the trunk check and its
-sessions also follow the signal route, each ECO round and the slew stage,
-before fill; neither has run through a whole flow yet.
+The commits after the release change the flow, and no release has been
+made with them. From eac2a9a the route stages route each trunk net that the
+trunk check fails again alone inside a layer fence; from 60a7ade that check
+and its sessions follow every later route too (signal route, ECO rounds,
+slew stage), before fill; from 78ae305 a net's fence covers its guides and
+failed shapes, the nets tried least go first and the top fences M2; and
+from 43e0b15 the top's ECO rounds leave the hub trunk's drivers at their
+size. A first start of release 1.3 at 60a7ade (run trunk-6,
+`runs/trunk-6.rst`) signed the bank off with its whole trunk on M5 and M6,
+and was stopped in the top's route stage, whose trunk sessions no longer
+made progress. In the scratch run trunk-6 of the top with the flow files of 480cf26,
+from that start's tree stage, the trunk check passes after the route stage
+and after each ECO round; its top sign-off is not in this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +54,7 @@ before fill; neither has run through a whole flow yet.
 | bank clock tree at aged SS | insertion 595 ps, skew 100 ps | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
 | bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.2 |
 | bank power at aged SS, sustained workload | | 12.9 mW | release-1.2 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off, on 2 of 29 nets (open); none in trunk-5's final layout | release-1.2, trunk-5, `check-trunk-bank` |
+| bank trunk on M5 and M6 | every segment | 4 wires and vias off, on 2 of 29 nets (open); none in the final layouts of trunk-5 and of trunk-6 (60a7ade and 78ae305, the same layout), which signs off with setup +0.1 ps and hold +8.8 ps | release-1.2, trunk-5, trunk-6, `check-trunk-bank` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks (lock, DRC, LVS, routing) | release-1.2 |
 | top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps), bank inputs +26.5 ps | release-1.2 |
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.2 |
@@ -66,7 +68,7 @@ before fill; neither has run through a whole flow yet.
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-5: none after its trunk sessions, 122 after ECO round one | release-1.2, trunk-5, `check-trunk-top` |
+| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two | release-1.2, trunk-5, trunk-6, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
 | sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
@@ -101,14 +103,13 @@ is the floorplan of top-13.
 - Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
   route, which routes the trunk nets alone, leaves the bank's 4 misses and
   most of the top's 178, and the later routes keep them (run trunk-3). The
-  router has no layer bound for one net, so the route stage now routes each
+  router has no layer bound for one net, so the route stage routes each
   failed net again with the layers below the trunk's blocked around it
-  except at its own pins (run trunk-5). In that run the bank had no miss at
-  any stage and signed off. At the top the trunk sessions left none, but the
-  signal route moved one trunk net and ECO round one, which resized a hub
-  trunk buffer, left 122. The flow now has a trunk session after every
-  later route, and the ECO rounds route changed hub trunk nets alone
-  (f2bc6f0, 60a7ade); neither has run through a whole flow. The rows stay
+  except at its own pins (runs trunk-5 and trunk-6), and the check and its
+  sessions follow every later route. In trunk-6 the bank had no miss at
+  any stage and signed off, and the top had none after its route stage and
+  its ECO rounds; the top's sign-off on that layout and a release from an
+  empty build folder (about six hours) are still to come. The rows stay
   until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
