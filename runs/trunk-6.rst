@@ -141,6 +141,41 @@ route stage on, at the release's threads and cores; started at 04:58.
        trunk check passes; flow setup -0.4 ps, hold +11.5 ps at aged SS and
        +6.1 ps at FF
 
+   * - ECO round two
+     - 90 markers of round one, 6,450 nets near them routed again with
+       127 trunk nets kept in place, 17 data drivers up one step; the trunk
+       check passes; flow setup +1.6 ps, hold +9.9 ps at aged SS and
+       +6.5 ps at FF
+   * - slew stage
+     - 12 drivers sized, 2 bank outputs given a buffer, 2 corner
+       repeaters; the two markers that round two left (a short of
+       ``gen_pipe[3].u_collector.gen_buffer[4].u_buffer.bank_data[15]``
+       into ``u_bank4``'s obstruction on M5 and M6 at (135.74, 115.48) um,
+       beside that bank's pin edge) were blocked for the stage's route as
+       the stage does for markers at a bank's edge, and the route left
+       them, with two more against the new blockages; the trunk check
+       passes; flow setup +1.5 ps, hold +10.2 ps at aged SS and +6.5 ps at
+       FF; ``wire31421/A`` at 139.0 ps and ``place36850/A`` at 121.2 ps
+       against the 120 ps limit (the slew stage sized ``wire46141`` from
+       BUFx2 to BUFx4 for the first, which its estimate put at 106.3 ps,
+       and found no place for a repeater outside the banks)
+   * - GDS (to 08:28)
+     - written
+   * - top sign-off (from 08:29)
+     - not passed: ``electrical`` fails on those two pins (139.0 and
+       121.2 ps at aged SS, 127.4 ps at TT, 122.1 ps at FF on
+       ``wire31421/A``), and ``routing`` on the four shorts above; every
+       other group that had ended when this record was written passes,
+       ``slack`` (30 items), ``lvs``, ``grid``, ``ir``, ``clocks`` and
+       ``power`` among them
+
+So the trunk of this layout is on its layers from the route stage to the
+end, and the top's sign-off is lost on two things that the trunk check
+does not see and release 1.2's layout did not have: one long data net over
+the slew limit that the slew stage could not mend, and a short at a bank's
+pin edge that the slew stage's blockage made worse. Neither is mended here;
+both are in the README's Open list.
+
 The bank, again, at 78ae305
 ---------------------------
 
