@@ -41,8 +41,10 @@ size. A first start of release 1.3 at 60a7ade (run trunk-6,
 `runs/trunk-6.rst`) signed the bank off with its whole trunk on M5 and M6,
 and was stopped in the top's route stage, whose trunk sessions no longer
 made progress. In the scratch run trunk-6 of the top with the flow files of 480cf26,
-from that start's tree stage, the trunk check passes after the route stage
-and after each ECO round; its top sign-off is not in this commit.
+from that start's tree stage, the trunk check passes after the route stage,
+each ECO round and the slew stage, but that layout does not sign off: two
+data pins stay over the slew limit (139.0 and 121.2 ps) and one net shorts
+into a bank's obstruction at its pin edge (run trunk-6).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -107,10 +109,14 @@ is the floorplan of top-13.
   failed net again with the layers below the trunk's blocked around it
   except at its own pins (runs trunk-5 and trunk-6), and the check and its
   sessions follow every later route. In trunk-6 the bank had no miss at
-  any stage and signed off, and the top had none after its route stage and
-  its ECO rounds; the top's sign-off on that layout and a release from an
-  empty build folder (about six hours) are still to come. The rows stay
-  until a release passes the check.
+  any stage and signed off, and the top had none from its route stage to
+  the end. The top's sign-off on that layout fails electrical and routing,
+  on two things outside the trunk: `wire31421/A` at 139.0 ps, whose driver
+  the slew stage sized up but could not give a repeater, and a short of
+  `bank_data[15]` into `u_bank4`'s obstruction beside its pin edge, which
+  the slew stage's blockage over the marker did not mend. Both need a fix
+  before release 1.3, a run from an empty build folder of about six hours.
+  The rows stay until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
