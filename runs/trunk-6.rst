@@ -169,6 +169,15 @@ route stage on, at the release's threads and cores; started at 04:58.
        ``slack`` (30 items), ``lvs``, ``grid``, ``ir``, ``clocks`` and
        ``power`` among them
 
+The two slew pins, read from the final database: ``wire46141`` (BUFx4 in
+SLVT after the slew stage) stands in a channel at (80.7, 185.5) um and
+drives ``wire31421`` at (137.1, 141.5) um, about 100 um away; the stage put
+the sized cell at 106.3 ps on round two's extraction, and after its own
+route the pin read 139.0 ps. ``_16665_`` (INVx4 to INVx6) at (139.3, 91.5)
+um drives ``dispatch_valid[2]`` 83 um up the spine to ``place36850``; the
+stage put it at 104.8 ps, and it read 121.2 ps. Both estimates kept the old
+wire's parasitics, and the sized cells' nets were routed again.
+
 So the trunk of this layout is on its layers from the route stage to the
 end, and the top's sign-off is lost on two things that the trunk check
 does not see and release 1.2's layout did not have: one long data net over
