@@ -178,6 +178,16 @@ um drives ``dispatch_valid[2]`` 83 um up the spine to ``place36850``; the
 stage put it at 104.8 ps, and it read 121.2 ps. Both estimates kept the old
 wire's parasitics, and the sized cells' nets were routed again.
 
+The short, read from the final database: ``u_bank4`` (mirrored) has its M4
+pin ``rsp3_data[15]`` at its east edge, (135.678, 115.488) to (135.918,
+115.512) um, inside the bank's outline, which ends at x = 135.918 um. The
+net leaves the pin upward, with a via stack from M4 to M7 on the pin
+itself, and runs 17.6 um south on M7; its M5 and M6 via pads lie on the
+bank's M5 and M6 obstruction. Its M4 exit eastward, outside the bank, was
+not taken; which wire held that track was not read. The slew stage's
+blockage over the marker stands on the pin's via stack and could not move
+it.
+
 So the trunk of this layout is on its layers from the route stage to the
 end, and the top's sign-off is lost on two things that the trunk check
 does not see and release 1.2's layout did not have: one long data net over
