@@ -12,9 +12,13 @@ BANK_RTL ?= rtl/smu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
 BANK_PERIOD_PS := 1176
 
 # Floorplan
-BANK_UTILIZATION := 0.53
-BANK_ASPECT := 1.5
+# The outline is fixed at RTL freeze: the sign-off die of run bank-8. The
+# floorplan check holds the built die and core to it and the synthesized
+# area to the starting utilization.
+BANK_DIE_WIDTH := 125.874
+BANK_DIE_HEIGHT := 84.510
 BANK_CORE_MARGIN := 1.08
+BANK_UTILIZATION := 0.53
 # A channel holds 14 um of rows, the least that gets taps, between two halos.
 BANK_MACRO_CHANNEL := 16.2
 BANK_MACRO_ROW_GAP := 10.8
@@ -63,7 +67,7 @@ BANK_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 BANK_ENV = DESIGN=smu_bank BUILD_DIR=$(BANK) $(FLOW_CORNER) \
   RTL_FILES="$(BANK_RTL)" CLOCK_PERIOD_PS=$(BANK_PERIOD_PS) \
-  CORE_UTILIZATION=$(BANK_UTILIZATION) CORE_ASPECT=$(BANK_ASPECT) CORE_MARGIN=$(BANK_CORE_MARGIN) \
+  DIE_WIDTH=$(BANK_DIE_WIDTH) DIE_HEIGHT=$(BANK_DIE_HEIGHT) CORE_MARGIN=$(BANK_CORE_MARGIN) CORE_UTILIZATION=$(BANK_UTILIZATION) \
   MACRO_CHANNEL=$(BANK_MACRO_CHANNEL) MACRO_ROW_GAP=$(BANK_MACRO_ROW_GAP) MACRO_HALO=$(BANK_MACRO_HALO) \
   MACRO_ORIENTATIONS="$(BANK_MACRO_ORIENTATIONS)" ROW_MIN_WIDTH=$(BANK_ROW_MIN_WIDTH) \
   TAP_DISTANCE=$(BANK_TAP_DISTANCE) MAX_ROUTING_LAYER=$(BANK_MAX_ROUTING_LAYER) \
@@ -81,7 +85,7 @@ BANK_ROUTE_ENV = CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(BANK_ROUTE
 BANK_KIT = flow/common/kit.tcl
 BANK_TIMING = $(BANK_SDC) constraints/long_life_grade.tcl
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-stitch bank-place bank-cts bank-route bank-eco bank-views bank-signoff bank-ci bank-check-floorplan bank-abstract bank-image bank-route-image
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-stitch bank-place bank-cts bank-route bank-eco bank-views bank-signoff bank-ci bank-check-floorplan bank-check-floorplan-bad bank-abstract bank-image bank-route-image
 
 BANK_SYNTH := $(BANK)/synth/smu_bank.v
 BANK_FLOORPLAN := $(BANK)/floorplan/smu_bank.odb
@@ -116,7 +120,7 @@ $(BANK_SYNTH): $(BANK)/synth.stamp
 
 $(BANK)/floorplan.stamp: $(BANK_SYNTH) FORCE
 	@$(STAMP) $@ flow/bank/floorplan.tcl $(BANK_KIT) $(BANK_SYNTH) \
-	  util=$(BANK_UTILIZATION) aspect=$(BANK_ASPECT) margin=$(BANK_CORE_MARGIN) \
+	  die=$(BANK_DIE_WIDTH)x$(BANK_DIE_HEIGHT) margin=$(BANK_CORE_MARGIN) \
 	  channel=$(BANK_MACRO_CHANNEL) gap=$(BANK_MACRO_ROW_GAP) halo=$(BANK_MACRO_HALO) \
 	  row=$(BANK_ROW_MIN_WIDTH) tap=$(BANK_TAP_DISTANCE) layer=$(BANK_MAX_ROUTING_LAYER)
 $(BANK_FLOORPLAN): $(BANK)/floorplan.stamp
@@ -262,6 +266,25 @@ bank-ci: $(BANK_GLOBAL_PLACE)
 bank-check-floorplan: $(BANK_PLACE)
 	@$(call run,$(BANK_LOGS)/check_floorplan_place.log,$(BANK_ENV) CHECK_DB=$(BANK_PLACE) $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -n 1 $(BANK_LOGS)/check_floorplan_place.log
+
+# The same check on a copy whose die is one site wider than the frozen outline
+define bank_widen_die
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set die [$$block getDieArea]
+$$block setDieArea [odb::new_Rect [$$die xMin] [$$die yMin] [expr {[$$die xMax] + 54 * [$$block getDbUnitsPerMicron] / 1000}] [$$die yMax]]
+write_db $$::env(BAD_DB)
+endef
+
+$(BANK)/checks_bad:
+	mkdir -p $@
+
+$(BANK)/checks_bad/widen_die.tcl: flow/bank.mk | $(BANK)/checks_bad
+	$(file >$@,$(bank_widen_die))
+
+bank-check-floorplan-bad: $(BANK_PLACE) $(BANK)/checks_bad/widen_die.tcl
+	@$(call run,$(BANK)/checks_bad/widen_die.log,SOURCE_DB=$(BANK_PLACE) BAD_DB=$(BANK)/checks_bad/smu_bank_wide.odb $(OPENROAD) $(BANK)/checks_bad/widen_die.tcl)
+	@$(call own_bad,$(BANK)/checks_bad/check_floorplan.log,$(BANK_ENV) CHECK_DB=$(BANK)/checks_bad/smu_bank_wide.odb $(OPENROAD) scripts/check_floorplan.tcl,^FAIL outline)
 
 # Views for the top, one session a corner
 BANK_CORNERS := SS TT FF

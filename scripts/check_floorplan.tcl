@@ -9,8 +9,9 @@ set failures {}
 # Targets
 set target_utilization 0.53
 set utilization_tolerance 0.01
-set target_aspect 1.5
-set aspect_tolerance 0.15
+# The outline fixed at RTL freeze (the sign-off die of run bank-8), in um
+set frozen_die {125.874 84.510}
+set frozen_core {1.080 1.080 124.794 83.430}
 set least_row_width 14.0
 set least_channel 14.0
 set most_flops_a_chain 450
@@ -36,8 +37,19 @@ set start [expr {$synth_area / ($core_width * $core_height)}]
 if {abs($start - $target_utilization) > $utilization_tolerance} {
   lappend failures [format "utilization: %.1f%% at the start, %.0f%% planned" [expr {100 * $start}] [expr {100 * $target_utilization}]]
 }
-if {abs($core_width / $core_height - $target_aspect) > $aspect_tolerance} {
-  lappend failures [format "outline: %.1f x %.1f um is not about 3:2" $core_width $core_height]
+
+# Outline
+# The die and the core must be the frozen ones to the database unit.
+set die [$block getDieArea]
+set built_die [list [um [$die dx]] [um [$die dy]]]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [lmap v $built_die {expr {round($v * $dbu)}}] ne [lmap v $frozen_die {expr {round($v * $dbu)}}]} {
+  lappend failures [format "outline: the die is %.3f x %.3f um at (%.3f, %.3f), the frozen outline %.3f x %.3f um" \
+    {*}$built_die [um [$die xMin]] [um [$die yMin]] {*}$frozen_die]
+}
+set built_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+if {[lmap v $built_core {expr {round($v * $dbu)}}] ne [lmap v $frozen_core {expr {round($v * $dbu)}}]} {
+  lappend failures [format "outline: the core is (%.3f, %.3f) to (%.3f, %.3f) um, the frozen core (%.3f, %.3f) to (%.3f, %.3f)" \
+    {*}$built_core {*}$frozen_core]
 }
 
 # Macros in mirrored pairs
@@ -190,5 +202,5 @@ foreach failure [lsort -unique $failures] {
 if {[llength $failures]} {
   error "check_floorplan: [llength [lsort -unique $failures]] targets missed on $::env(CHECK_DB)"
 }
-puts [format "check_floorplan passed: %.1f%% at the start, %.1f x %.1f um, %d flops in %d chains" \
-  [expr {100 * $start}] $core_width $core_height $flops $chains]
+puts [format "check_floorplan passed: %.1f%% at the start, die %.3f x %.3f um, core %.3f x %.3f um, %d flops in %d chains" \
+  [expr {100 * $start}] {*}$built_die $core_width $core_height $flops $chains]

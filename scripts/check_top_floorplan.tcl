@@ -22,6 +22,10 @@ set top_supply_layer M9
 set pins_a_pipeline 132
 set longest_pin_wire 10.0
 set north_count 85
+# The outlines fixed at RTL freeze, in um: the top's die (the floorplan of
+# run top-13) and the bank's (the sign-off die of run bank-8)
+set frozen_die {302.832 376.110}
+set frozen_bank {125.874 84.510}
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -50,10 +54,27 @@ if {[dict size $banks] != 8} {
   error "check_top_floorplan: [dict size $banks] banks in $::env(CHECK_DB), 8 expected"
 }
 
+# Outlines
+# The die and every bank must have the frozen outline to the database unit.
+proc dbu_list {values} {
+  return [lmap value $values {expr {round($value * $::dbu)}}]
+}
+set die [$block getDieArea]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [list [$die dx] [$die dy]] ne [dbu_list $frozen_die]} {
+  lappend failures [format "outline: the die is %.3f x %.3f um at (%.3f, %.3f), the frozen die %.3f x %.3f um" \
+    [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]] {*}$frozen_die]
+}
+foreach number [lsort -integer [dict keys $banks]] {
+  set box [[dict get $banks $number] getBBox]
+  if {[list [$box getDX] [$box getDY]] ne [dbu_list $frozen_bank]} {
+    lappend failures [format "outline: u_bank%d is %.3f x %.3f um, the frozen bank outline %.3f x %.3f um" \
+      $number [um [$box getDX]] [um [$box getDY]] {*}$frozen_bank]
+  }
+}
+
 # Columns and rows
 # Even banks form the west column, mirrored about the y axis, odd banks the
 # east column, unmirrored, and row r holds banks 2r and 2r+1 from the north.
-set die [$block getDieArea]
 set west_x [[[dict get $banks 0] getBBox] xMin]
 set east_x [[[dict get $banks 1] getBBox] xMin]
 foreach number [lsort -integer [dict keys $banks]] {
@@ -330,5 +351,5 @@ foreach failure [lsort -unique $failures] {
 if {[llength $failures]} {
   error "check_top_floorplan: [llength [lsort -unique $failures]] targets missed on $::env(CHECK_DB)"
 }
-puts [format "check_top_floorplan passed: channels %s um, strip %.3f um, spine %.3f um, %d west pins, %d north, %d south, longest pin wire %.1f um (%s), bank at %.1f%%" \
-  [join [lmap channel [lsort -unique -real $channels] {format %.3f $channel}] /] $strip $spine [llength $west] $north $south $longest $longest_pin $start]
+puts [format "check_top_floorplan passed: die %.3f x %.3f um, banks %.3f x %.3f um, channels %s um, strip %.3f um, spine %.3f um, %d west pins, %d north, %d south, longest pin wire %.1f um (%s), bank at %.1f%%" \
+  [um [$die dx]] [um [$die dy]] {*}$frozen_bank [join [lmap channel [lsort -unique -real $channels] {format %.3f $channel}] /] $strip $spine [llength $west] $north $south $longest $longest_pin $start]

@@ -46,6 +46,7 @@ step cases make -C model cases-check
 # bank through global placement, with its checks
 step bank-flow make bank-ci
 step floorplan make bank-check-floorplan
+step floorplan-bad make bank-check-floorplan-bad
 step xprop make check-xprop
 step scan-shift make check-scan-bank
 step slvt make check-slvt-bank

@@ -239,9 +239,25 @@ endef
 $(OWN_CHECKS)/bad/move_pin.tcl: scripts/own_checks.mk | $(OWN_CHECKS)/bad
 	$(file >$@,$(move_pin))
 
-check-top-floorplan-bad: $(OWN_CHECKS)/bad/move_pin.tcl
+# The die loses the east margin's last site.
+define shrink_die
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set die [$$block getDieArea]
+$$block setDieArea [odb::new_Rect [$$die xMin] [$$die yMin] [expr {[$$die xMax] - 54 * [$$block getDbUnitsPerMicron] / 1000}] [$$die yMax]]
+write_db $$::env(BAD_DB)
+endef
+
+$(OWN_CHECKS)/bad/shrink_die.tcl: scripts/own_checks.mk | $(OWN_CHECKS)/bad
+	$(file >$@,$(shrink_die))
+
+check-top-floorplan-bad: $(OWN_CHECKS)/bad/move_pin.tcl $(OWN_CHECKS)/bad/shrink_die.tcl
 	cp $(TOP_FLOORPLAN_DB) $(OWN_CHECKS)/bad/kaolin_smu_floorplan.odb
 	@$(call run,$(OWN_CHECKS)/bad/move_pin.log,SOURCE_DB=$(OWN_CHECKS)/bad/kaolin_smu_floorplan.odb BAD_DB=$(OWN_CHECKS)/bad/kaolin_smu_pin.odb \
 	  $(CHECK_OPENROAD) $<)
 	@$(call own_bad,$(OWN_CHECKS)/bad/top_floorplan.log,$(TOP_FLOORPLAN_ENV) CHECK_DB=$(OWN_CHECKS)/bad/kaolin_smu_pin.odb \
 	  $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl,^FAIL pins)
+	@$(call run,$(OWN_CHECKS)/bad/shrink_die.log,SOURCE_DB=$(OWN_CHECKS)/bad/kaolin_smu_floorplan.odb BAD_DB=$(OWN_CHECKS)/bad/kaolin_smu_die.odb \
+	  $(CHECK_OPENROAD) $(OWN_CHECKS)/bad/shrink_die.tcl)
+	@$(call own_bad,$(OWN_CHECKS)/bad/top_floorplan_die.log,$(TOP_FLOORPLAN_ENV) CHECK_DB=$(OWN_CHECKS)/bad/kaolin_smu_die.odb \
+	  $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl,^FAIL outline)

@@ -19,8 +19,8 @@ set site_width 0.054
 set row_height 0.27
 
 # Outline
-# The core is sized from the synthesized cell area plus the macros at the
-# starting utilization, then kept near 3:2 and snapped to sites and rows.
+# The die is fixed at RTL freeze, and the core lies inside it at the margin,
+# in whole sites and rows. The starting utilization is reported against it.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -35,11 +35,12 @@ set macros [lsort -dictionary -command {apply {{a b} {string compare [$a getName
 if {[llength $macros] != 8} {
   error "floorplan: [llength $macros] macros found, 8 expected"
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set margin $::env(CORE_MARGIN)
+set core_width [expr {round(($::env(DIE_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($::env(DIE_HEIGHT) - 2 * $margin) / $row_height) * $row_height}]
+if {abs($core_width + 2 * $margin - $::env(DIE_WIDTH)) > 1e-6 || abs($core_height + 2 * $margin - $::env(DIE_HEIGHT)) > 1e-6} {
+  error "floorplan: a die of $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um leaves no core of whole sites and rows inside a $margin um margin"
+}
 
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
@@ -51,7 +52,6 @@ if {$core_height < $least_height} {
   error "floorplan: core height $core_height um leaves no $macro_gap um between the macro rows"
 }
 
-set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -32,16 +32,22 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Outline
-# West to east: the pin escape strip, the west column, the spine, the east
-# column and a narrow east margin. North to south: an edge margin, four bank
-# rows with a channel between each pair, and the edge margin again.
+# The die is fixed at RTL freeze (the floorplan of run top-13). West to east:
+# the pin escape strip, the west column, the spine, the east column and what
+# is left as the east margin. North to south: an edge margin, four bank rows
+# with a channel between each pair, and the edge margin again, which takes
+# what the rows and channels leave.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set strip [snap $::env(STRIP_WIDTH) $site_width]
 set spine [snap $::env(SPINE_WIDTH) $site_width]
-set east_margin [snap $::env(EAST_MARGIN) $site_width]
 set channel [snap $::env(CHANNEL_HEIGHT) $row_height]
-set margin [snap $::env(EDGE_MARGIN) $row_height]
-set die_width [expr {$strip + 2 * $bank_width + $spine + $east_margin}]
-set die_height [expr {2 * $margin + 4 * $bank_height + 3 * $channel}]
+set east_margin [expr {$die_width - $strip - 2 * $bank_width - $spine}]
+set margin [snap [expr {($die_height - 4 * $bank_height - 3 * $channel) / 2}] $row_height]
+if {$east_margin < 0 || $margin < 0} {
+  error [format "floorplan: the banks of %.3f x %.3f um do not fit the die of %.3f x %.3f um" \
+    $bank_width $bank_height $die_width $die_height]
+}
 # The core stops two rows short of the north and south edges, so that the
 # outermost rails lie inside the die and get their vias.
 set core_inset [expr {2 * $row_height}]
@@ -193,7 +199,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 file mkdir $::env(BUILD_DIR)/reports
 set report [open $::env(BUILD_DIR)/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um" $die_width $die_height]
-puts $report [format "strip %.3f spine %.3f channel %.3f margin %.3f um" $strip $spine $channel $margin]
+puts $report [format "strip %.3f spine %.3f channel %.3f margin %.3f east margin %.3f um" $strip $spine $channel $margin $east_margin]
 dict for {number inst} [lsort -stride 2 -integer -index 0 $banks] {
   set box [$inst getBBox]
   puts $report [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \

@@ -122,9 +122,8 @@ module kaolin_smu
   logic [BANKS-1:0][WORD_WIDTH-1:0] bank_cfg_rdata;
 
   // pipeline pins
-  // The pin reset masks credits and response valids at once, because the
-  // synchronizer and the root register delay the reset of those registers by
-  // three cycles.
+  // Credits and response valids come straight from their registers, which
+  // the core reset clears at the fourth clk_core edge after rst_n falls.
   assign req_valid[0] = pipe0_req_valid;
   assign req_index[0] = pipe0_req_index;
   assign req_prog[0] = pipe0_req_prog;
