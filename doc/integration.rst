@@ -164,8 +164,8 @@ Resets
      - the APB slave
 
 Both resets may be asserted asynchronously and alone. Their release is
-synchronized inside the unit. An APB core operation that starts while ``rst_n``
-is low ends with ``pslverr``, and one already waiting when it falls is
+synchronized inside the unit. An APB core operation that starts once
+``STATUS`` bit 0 reads 0 ends with ``pslverr``, and one taken before that is
 completed after the reset.
 
 Scan

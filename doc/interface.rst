@@ -167,6 +167,8 @@ six initial credits as six pulses on consecutive cycles. Counting as edge 0
 the first rising edge of clk_core at which ``rst_n`` is high, the first pulse
 is high in the cycle that follows edge 20 or edge 21 (the synchronizer decides
 between the two). All four pipelines get their pulses in the same cycles.
+Credits for requests that leave while initial pulses remain follow them on
+consecutive cycles.
 
 Latency
 ~~~~~~~
@@ -351,9 +353,10 @@ seen in that order.
        when all go to one entry
    * - responses of one pipeline from different banks
      - order free; the pipeline matches them by tag. The pipeline's collector
-       takes its eight banks' responses in round-robin order, so a response
-       that waits in the collector is overtaken by at most seven responses
-       from other banks
+       takes one waiting response in every cycle, from its eight banks in
+       round-robin order, and holds up to two responses of each bank. A
+       response is overtaken by at most seven responses from other banks
+       once it heads its bank's buffer, and by at most fourteen in all
    * - requests while the response queue of their bank port is full
      - wait in the port queue; later requests to the same entry from other
        pipelines wait behind them
@@ -381,7 +384,8 @@ an address that is not listed, or not a multiple of 4, ends with ``pslverr``.
    * - ``0x040``
      - ``ENTRY_INDEX``
      - RW
-     - entry index for indirect access, bits 12:0; reset 0
+     - entry index for indirect access, bits 12:0; bits 31:13 are ignored and
+       read 0; reset 0
    * - ``0x044``
      - ``ENTRY_LO``
      - RW
@@ -399,7 +403,8 @@ an address that is not listed, or not a multiple of 4, ends with ``pslverr``.
    * - ``0x050``
      - ``STATUS``
      - R
-     - bit 0 is 1 while the core accepts configuration; writes are ignored
+     - bit 0 is 1 while the core accepts configuration; bits 31:1 read 0;
+       writes are ignored
 
 Transfers
 ~~~~~~~~~
@@ -408,7 +413,10 @@ Accesses to ``ENTRY_INDEX``, ``ENTRY_LO``, ``ENTRY_HI`` and ``STATUS`` stay in
 the pclk domain and complete with no wait state. A write to ``PROG[n]`` or a
 valid write to ``ENTRY_CMD`` is a core operation: it crosses to clk_core, and
 ``pready`` stays low until the core has done it (an entry read) or sent it to
-the banks (a write). A core operation takes about 6 pclk cycles.
+the banks (a write). At the rated clocks a core operation takes 5 pclk cycles
+for a write and 6 for an entry read, setup phase included. Every other
+access, and every access that ends with ``pslverr``, also completes with no
+wait state.
 
 The slave starts an access in any cycle in which it is idle, out of reset and
 sees ``psel`` high, whether or not ``penable`` is already high. It decides
@@ -430,7 +438,9 @@ Resets
 
 Both resets are asynchronous at the pins and pass a synchronizer in their own
 clock domain. No flip-flop has an asynchronous reset. Both clocks must run
-while their reset is low.
+while their reset is low. pclk must not run faster than clk_core. Either
+clock may stop while its own side is idle, and a core operation that waits
+for a stopped clk_core completes when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -456,13 +466,17 @@ while their reset is low.
 Both resets act through their synchronizers. The unit's outputs reflect
 ``rst_n`` from the fourth clk_core edge after the pin falls (two synchronizer
 stages, the reset register and the output registers). From then until the
-initial credits, the unit returns no credit and no response, and ``STATUS``
-bit 0 reads 0. A credit or response in the first two cycles of a reset is lost
-with the pipeline's own state, which ``rst_n`` clears too. After ``rst_n`` rises, the core's configuration side
-stays idle until every bank has left reset, then sets ``STATUS`` bit 0 and
-serves any core operation whose request is still held. It then grants the
-initial credits. An APB core operation that was waiting when ``rst_n`` fell is
-therefore completed after the reset, without ``pslverr``.
+initial credits, the unit returns no credit and no response. ``STATUS`` bit 0
+follows the core's ready flag through a two-flop pclk synchronizer. It reads 0
+within three pclk cycles after that fourth edge, and 1 within three pclk cycles
+after the flag rises, one cycle before the first initial credit. A core
+operation taken while ``STATUS`` still reads 1 is completed after the reset. A
+credit or response before that fourth edge is lost with the pipeline's own
+state, which ``rst_n`` clears too. After ``rst_n`` rises, the core's
+configuration side stays idle until every bank has left reset, then raises its
+ready flag and serves any core operation whose request is still held. It then
+grants the initial credits. An APB core operation that was waiting when
+``rst_n`` fell is therefore completed after the reset, without ``pslverr``.
 
 From the third pclk edge after ``presetn`` falls until its release has passed
 the slave's synchronizer, ``pready`` and ``pslverr`` are low and the slave
@@ -595,9 +609,9 @@ Arbitration
 In each cycle the bank grants at most one read-modify-write. A configuration
 operation is granted in the cycle after it arrives, ahead of every port, in
 every bank whichever bank it addresses, and only the addressed bank reads or
-writes the entry. Two configuration operations must arrive at least 2 cycles
-apart, because a read holds the return for two beats. Among
-the port queue heads, a head may be granted when no older head is on the same
+writes the entry. The top sends it to all eight banks in the same cycle. Two
+configuration operations must arrive at least 2 cycles apart, because a read
+holds the return for two beats. Among the port queue heads, a head may be granted when no older head is on the same
 entry and its port has a free response slot. The heads' age is the cycle in
 which they became heads, with ascending port number among heads of one cycle.
 A round-robin pointer, at port 0 after reset, picks the first such head at or

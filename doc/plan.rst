@@ -1050,5 +1050,5 @@ which leaves room for ECO flops under the 500 allowed.
 No chain ends on a synchronizer's first stage. A metastable capture there then
 passes at least one more flop before it reaches a ``scan_out`` pin. Shift runs
 at 100 MHz on both clocks. The flow's constraints leave ``scan_en`` free so
-that the shift paths get hold repair, and only the sign-off's shift mode holds
-it by case analysis.
+that the shift paths get hold repair, and the sign-off holds it by case
+analysis, at 0 in function and at 1 in shift.

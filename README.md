@@ -72,7 +72,7 @@ into a bank's obstruction at its pin edge (run trunk-6).
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
 | top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two | release-1.2, trunk-5, trunk-6, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
-| sustained throughput, spread banks | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
+| sustained throughput, spread banks (each pipeline steps through the eight banks in turn, pipe p from bank 2p) | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
 | bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.2 |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (sign-off's count), 6,332 flops | release-1.2 |
