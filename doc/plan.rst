@@ -248,12 +248,13 @@ Bank floorplan
 
 The bank's outline holds its cells and macros at a starting utilization of 53%.
 The plan's estimate needed (2,900 + 2,247) / 0.53 = 9,712 um2, which at 3:2 is
-120.70 x 80.46 um. The flow applies the same rule to the synthesized area
-(5,408 um2 of cells and macros in run bank-3) and rounds to whole sites and
-rows, so the core is 123.71 x 82.35 um (53.1%, aspect 1.50) inside a 1.08 um
-margin, and the die is 125.874 x 84.510 um (10,637.6 um2). The RTL did not
-change after that run, so this outline is fixed at RTL freeze, and the routed
-bank signs off in it (run bank-8).
+120.70 x 80.46 um. The same rule applied to the synthesized area (5,408 um2 of
+cells and macros in run bank-3), rounded to whole sites and rows, gave a core
+of 123.714 x 82.350 um (53.1%, aspect 1.50) inside a 1.08 um margin, and a die
+of 125.874 x 84.510 um (10,637.6 um2). This outline is fixed at RTL freeze,
+and the routed bank signs off in it (run bank-8). The floorplan script sets
+this die and core, and the floorplan check fails on any other; the
+synthesized area is held to the starting utilization within 1%.
 
 Data flows eastward from the port edge, which is the bank's west edge in its
 own frame. Port registers and queues lie along that edge, the arbiter and the
@@ -372,7 +373,9 @@ The bank is the routed bank's die of 125.874 x 84.510 um, a little larger than
 the plan's first estimate of 120.96 x 81.00 um, which gave a die of 293.00 x
 362.07 um. The die is 302.832 x 376.110 um (113,898.1 um2), fixed at RTL
 freeze (run top-13; runs top-5 to top-9 used the placed bank's 125.82 um).
-The channels are 9.99 um, inside the specification's limit of
+The floorplan script sets this die, the edge and east margins take what the
+banks, strip, spine and channels leave, and the floorplan check fails on any
+other die or bank outline. The channels are 9.99 um, inside the specification's limit of
 12 um. Bank origins are the lower left corners in the top's frame.
 
 .. list-table::
