@@ -17,46 +17,48 @@ logic and the clock trunk. The pipeline pins are on the west edge.
 
 ## Status
 
-Release 1.2 is commit 5f91cc4. Run release-1.2 (`runs/release-1.2.rst`) built
-it with one `make signoff` and `make views` from a clean checkout, and both
-levels signed off. Every own check passes except the clock trunks' layers at
-both levels, which stay open, and the hand-off views pass `make views-checks`.
-The figures below come from that run at that commit, unless a row names
-another run.
+Release 1.2 is commit 5f91cc4, and it is the signed-off release. Run
+release-1.2 (`runs/release-1.2.rst`) built it with one `make signoff` and
+`make views` from a clean checkout: `smu_bank` gave SIGNOFF PASS with 29
+checks and `kaolin_smu` with 30, flat timing passed at aged SS and FF, the
+hand-off views passed `make views-checks`, and every own check passed except
+the clock trunks' layers (4 shapes off M5 and M6 in the bank, 178 off M6 and
+M7 at the top), which stay open.
 
-- `smu_bank` gives SIGNOFF PASS with 29 checks. Its trunk check finds 4 wires
-  and vias off M5 and M6.
-- `kaolin_smu` gives SIGNOFF PASS with 30 checks. Its trunk check finds 178
-  shapes off M6 and M7 (172 wires and vias and 6 patches), and flat timing
-  across the hierarchy passes at aged SS and FF.
+The flow has changed since, and no release has been made with it. After
+every route at both levels, trunk nets that fail the trunk check are routed
+again alone inside a layer fence (eac2a9a, 60a7ade, 78ae305), and the top's
+ECO rounds leave the hub trunk's drivers at their size (43e0b15). From
+3a6e8a2 the floorplan scripts set the frozen outlines and the floorplan
+checks fail on any other.
 
-The commits after the release change the flow, and no release has been
-made with them. From eac2a9a the route stages route each trunk net that the
-trunk check fails again alone inside a layer fence; from 60a7ade that check
-and its sessions follow every later route too (signal route, ECO rounds,
-slew stage), before fill; from 78ae305 a net's fence covers its guides and
-failed shapes, the nets tried least go first and the top fences M2; and
-from 43e0b15 the top's ECO rounds leave the hub trunk's drivers at their
-size. A first start of release 1.3 at 60a7ade (run trunk-6,
-`runs/trunk-6.rst`) signed the bank off with its whole trunk on M5 and M6,
-and was stopped in the top's route stage, whose trunk sessions no longer
-made progress. In the scratch run trunk-6 of the top with the flow files of 480cf26,
-from that start's tree stage, the trunk check passes after the route stage,
-each ECO round and the slew stage, but that layout does not sign off: two
-data pins stay over the slew limit (139.0 and 121.2 ps) and one net shorts
-into a bank's obstruction at its pin edge (run trunk-6).
+Run outline-1 (`runs/outline-1.rst`) is `make signoff` at 3a6e8a2 from a
+clean checkout. Both levels were built in their frozen outlines. The bank
+gives SIGNOFF PASS with 29 checks, setup +0.1 ps and hold +8.8 ps, and its
+trunk check passes after every route and on the final layout. The run did
+not reach the top's sign-off: the top's trunk sessions took the trunk
+route's 130 shapes off M6 and M7 to none in five sessions, as in trunk-6
+session by session, and its signal route was running when this was written.
+The top's own floorplan check fails on its placement, where one register
+stands three sites over the spine's east edge. In the scratch run trunk-6
+(`runs/trunk-6.rst`) the top with the same trunk flow kept its trunk on its
+layers to the end but did not sign off: two data pins over the slew limit
+and one short at a bank's pin edge.
+
+The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
+from release-1.2 at 5f91cc4, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 29 checks (lock, DRC, LVS) | release-1.2 |
-| bank setup at aged SS, hold at FF | 0 ps | +1.3 ps, +7.8 ps (extracted, 5% OCV) | release-1.2 |
-| bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12 (same layout) |
-| bank clock-pin slew, every corner and mode | 60 ps | 50.4 ps aged SS, 41.5 ps TT, 41.1 ps FF | release-1.2, `check-clock-slew-bank` |
-| bank data slew, fanout | 120 ps, 24 | met (sign-off electrical) | release-1.2 |
-| bank clock tree at aged SS | insertion 595 ps, skew 100 ps | flops 302 ps mean (270 to 338), macros 44 ps ahead | bank-12 (same layout) |
-| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.36 mV), VDD 0.25% | release-1.2 |
-| bank power at aged SS, sustained workload | | 12.9 mW | release-1.2 |
-| bank trunk on M5 and M6 | every segment | 4 wires and vias off, on 2 of 29 nets (open); none in the final layouts of trunk-5 and of trunk-6 (60a7ade and 78ae305, the same layout), which signs off with setup +0.1 ps and hold +8.8 ps | release-1.2, trunk-5, trunk-6, `check-trunk-bank` |
+| bank sign-off | SIGNOFF PASS | PASS, 29 checks (lock, DRC, LVS) | outline-1 (release-1.2: the same) |
+| bank setup at aged SS, hold at FF | 0 ps | +0.1 ps, +8.8 ps (extracted, 5% OCV); release-1.2 +1.3 ps, +7.8 ps | outline-1 |
+| bank hold buffers, cells | | 1,826 and 30,849 (bank-9: 5,141 and 34,038) | bank-12 (release 1.2's layout) |
+| bank clock-pin slew, every corner and mode | 60 ps | 50.2 ps aged SS, 42.1 ps TT, 41.5 ps FF | outline-1, `check-clock-slew-bank` |
+| bank data slew, fanout | 120 ps, 24 | 117 ps (`cfg_rdata[0]`), 24 (sign-off electrical) | outline-1 |
+| bank clock tree at aged SS | insertion 595 ps, skew 100 ps | flops 302 ps mean (270 to 338), macros 44 ps ahead; outline-1: sign-off skew 60.4 ps | bank-12 (release 1.2's layout) |
+| bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.35 mV), VDD 0.25% | outline-1 |
+| bank power at aged SS, sustained workload | | 12.9 mW | outline-1 |
+| bank trunk on M5 and M6 | every segment | none off after every route and on the final layout; release-1.2: 4 wires and vias off, on 2 of 29 nets | outline-1, `check-trunk-bank` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks (lock, DRC, LVS, routing) | release-1.2 |
 | top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps), bank inputs +26.5 ps | release-1.2 |
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.2 |
@@ -70,19 +72,19 @@ into a bank's obstruction at its pin edge (run trunk-6).
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
 | top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
 | IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two | release-1.2, trunk-5, trunk-6, `check-trunk-top` |
+| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two; outline-1 (3a6e8a2): the same 130 on 34 nets, and none after five sessions | release-1.2, trunk-5, trunk-6, outline-1, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
 | sustained throughput, spread banks (each pipeline steps through the eight banks in turn, pipe p from bank 2p) | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
-| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | release-1.2 |
+| bank cells after synthesis | about 24,000 (size check 72,000) | 24,403, 3,887 flops, QUEUE_DEPTH 4 | outline-1 |
 | top cells after synthesis | about 15,000 (size check 45,000) | 18,358 (sign-off's count), 6,332 flops | release-1.2 |
-| placed cells, both levels | (estimate about 207,000) | 8 x 30,849 + 39,372 = 286,164 | bank-12, top-25 (same layouts) |
-| bank starting utilization | 53% | 52.6% | release-1.2, `bank-check-floorplan` |
-| SLVT share | at most 32% | bank 0.29%, top 0.38%, both routed | release-1.2, `check-slvt-bank`, `check-slvt-top` |
-| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops, top 113 chains with 37,428 flops | release-1.2, `check-scan-bank`, `check-scan-top` |
-| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.2); 30 and 19 at --seed 2, 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.2 sign-off, sign-off mutants at other seeds |
+| placed cells, both levels | (estimate about 207,000) | 8 x 30,849 + 39,372 = 286,164 | bank-12, top-25 (release 1.2's layouts) |
+| bank starting utilization | 53% | 52.6% in the frozen outline | outline-1, `bank-check-floorplan` |
+| SLVT share | at most 32% | bank 0.27% (outline-1; release-1.2 0.29%), top 0.38%, both routed | outline-1 and release-1.2, `check-slvt-bank`, `check-slvt-top` |
+| scan chains | at most 500 flops, every chain shifts | bank 12 chains of 323/324 flops (outline-1), top 113 chains with 37,428 flops (release-1.2) | `check-scan-bank`, `check-scan-top` |
+| mutants, bank bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (outline-1 and release-1.2); 30 and 19 at --seed 2, 29 and 20 at --seed 3 (acef2bc, ab52e15) | release-1.2 sign-off, sign-off mutants at other seeds |
 | mutants, top bench | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (release-1.2); 29 and 20 at --seed 2, 29 and 18 at --seed 3 (three survivors proved equivalent, `make proofs`) | release-1.2 sign-off, sign-off mutants at other seeds, 4ff07fb and later |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.2% | release-1.2 sign-off |
+| coverage | 90% of lines and branches | bank 100% and 100% (outline-1), top 100% and 99.2% (release-1.2) | sign-off |
 
 Figures that pass through the register file rest on its typical-only view,
 derated, so they are estimates. Runs are listed in `runs/runs.csv`, and
@@ -91,9 +93,13 @@ specification is in `doc/interface.rst` and `doc/plan.rst`.
 
 ## Outlines
 
-The RTL is frozen at commit 86a3a7f, its last change, and the outlines are
-fixed. The bank's outline is the sign-off die of run bank-8, and the top's die
-is the floorplan of top-13.
+The RTL's logic is frozen at commit 86a3a7f; since then one comment changed
+(3a6e8a2). The outlines are fixed: the bank's is the sign-off die of run
+bank-8, with its core 1.08 um inside, and the top's die is the floorplan of
+top-13. The floorplan scripts set them (`BANK_DIE_WIDTH`, `BANK_DIE_HEIGHT`
+and `TOP_DIE_WIDTH`, `TOP_DIE_HEIGHT` in the flow's makefiles), and
+`bank-check-floorplan` and `check-top-floorplan` fail on any other die, core
+or bank outline. Run outline-1 built exactly these.
 
 | level | width | height | area |
 |---|---|---|---|
@@ -102,6 +108,19 @@ is the floorplan of top-13.
 
 ## Open
 
+- The top at 3a6e8a2 has no sign-off verdict. In run outline-1 the bank's layout
+  and views took 2.5 hours, where the same stages took 1.4 hours in the
+  first start of release 1.3 on the machine before; the top's layout and
+  sign-off took about 4.5 hours there (trunk-6), and the top was in its
+  route stage's signal route when this was written. A whole `make signoff`
+  at the pinned threads needs about ten hours on this machine, longer than
+  a session. The top's route stage repeats trunk-6's, whose sign-off fails
+  electrical and routing (below).
+- The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
+  stands in the north margin with its last three sites (0.162 um) over the
+  spine's east edge. Global placement keeps the logic in a region over the
+  spine, and the region is removed before legalization, which can move a
+  cell across its edge.
 - Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
   route, which routes the trunk nets alone, leaves the bank's 4 misses and
   most of the top's 178, and the later routes keep them (run trunk-3). The
@@ -115,8 +134,8 @@ is the floorplan of top-13.
   the slew stage sized up but could not give a repeater, and a short of
   `bank_data[15]` into `u_bank4`'s obstruction beside its pin edge, which
   the slew stage's blockage over the marker did not mend. Both need a fix
-  before release 1.3, a run from an empty build folder of about six hours.
-  The rows stay until a release passes the check.
+  before release 1.3, a run from an empty build folder. The rows stay until
+  a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
@@ -161,7 +180,7 @@ failed`.
 | `make top-bump-sources` | the bump sources of the top's IR check |
 | `make signoff` | both levels to GDS, the sign-off and the own checks (hours) |
 | `make views` | hand-off views of both levels in `build/handoff/` |
-| `make own-checks`, `make check-flat-timing`, `make check-scan-top`, `make views-checks` | own checks, flat timing, top scan shift, views read back (each with a `-bad` twin) |
+| `make own-checks`, `make bank-check-floorplan`, `make check-flat-timing`, `make check-scan-top`, `make views-checks` | own checks (the top's floorplan among them), the bank's floorplan, flat timing, top scan shift, views read back (each with a `-bad` twin) |
 | `make proofs`, `make proofs-bad` | proofs of unseen mutant survivors, and a control that must fail |
 
 Every result goes to `build/`, which may be a link to a folder outside the
