@@ -109,7 +109,11 @@ The top
        (SDFHx1_ASAP7_75t_L) at 174.744, 373.410 um is logic outside the
        spine``. The register (174.744 to 176.094 um, y = 373.41 um) stands
        in the north margin with its last 0.162 um, three sites, over the
-       spine's east edge at 175.932 um, above ``u_bank1``. The floorplan is the one the
+       spine's east edge at 175.932 um, above ``u_bank1``. Global placement
+       had put it at 173.699 to 175.049 um, inside the spine region that
+       it works in; the place stage, after that region is removed, moved
+       it 1.045 um east (read from copies of the global placement, scan
+       stitch and place databases). The floorplan is the one the
        scripts before 3a6e8a2 write for the same inputs, so the placement
        is not from the outline change; no top placement after 60a7ade,
        whose bank is the one here, had been checked before

@@ -119,8 +119,8 @@ or bank outline. Run outline-1 built exactly these.
 - The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
   stands in the north margin with its last three sites (0.162 um) over the
   spine's east edge. Global placement keeps the logic in a region over the
-  spine, and the region is removed before legalization, which can move a
-  cell across its edge.
+  spine and had the register inside it; the region is removed before
+  legalization, which moved the register 1.045 um east, across the edge.
 - Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
   route, which routes the trunk nets alone, leaves the bank's 4 misses and
   most of the top's 178, and the later routes keep them (run trunk-3). The
