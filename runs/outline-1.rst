@@ -124,10 +124,17 @@ The top
        the check passes on all 533 trunk nets after five sessions, with
        the same counts as trunk-6 (41 minutes there) and 15 nets in the
        first session
-   * - signal route (from 20:16)
+   * - signal route (20:16 to 21:43), trunk check after it
+     - passes on all 533 trunk nets; no session needed
+   * - finishing session (to 21:48)
+     - flow setup -12.5 ps, hold -8.3 ps at aged SS and +3.9 ps at FF,
+       before the ECO rounds, as in trunk-6; the route stage took 203
+       minutes (109 in trunk-6)
+   * - ECO round one (from 21:48)
      - running when this record was written
 
-The top's route stage repeats trunk-6's session by session, as it should
+The top's route stage repeats trunk-6's session by session and ends on
+the same figures, as it should
 for the same inputs at the same thread counts: the bank and its views are
 the first start's, and the top's floorplan is the one the scripts before
 the change write. So the top's later stages can be expected to follow
@@ -146,5 +153,5 @@ iteration in the bank used 2 hours of processor time in 16 minutes), so the
 cores themselves are slower. At that
 ratio the top's layout and sign-off, about 4.5 hours in trunk-6, take about
 8 hours here, so ``make signoff`` at the pinned threads needs about ten
-hours, longer than a session. The run was in the top's signal route when
+hours, longer than a session. The run was in the top's ECO round one when
 this record was written, and the session's end stops it.

@@ -38,7 +38,8 @@ gives SIGNOFF PASS with 29 checks, setup +0.1 ps and hold +8.8 ps, and its
 trunk check passes after every route and on the final layout. The run did
 not reach the top's sign-off: the top's trunk sessions took the trunk
 route's 130 shapes off M6 and M7 to none in five sessions, as in trunk-6
-session by session, and its signal route was running when this was written.
+session by session, its route stage ended on trunk-6's figures, and ECO
+round one was running when this was written.
 The top's own floorplan check fails on its placement, where one register
 stands three sites over the spine's east edge. In the scratch run trunk-6
 (`runs/trunk-6.rst`) the top with the same trunk flow kept its trunk on its
@@ -112,7 +113,7 @@ or bank outline. Run outline-1 built exactly these.
   and views took 2.5 hours, where the same stages took 1.4 hours in the
   first start of release 1.3 on the machine before; the top's layout and
   sign-off took about 4.5 hours there (trunk-6), and the top was in its
-  route stage's signal route when this was written. A whole `make signoff`
+  first ECO round when this was written. A whole `make signoff`
   at the pinned threads needs about ten hours on this machine, longer than
   a session. The top's route stage repeats trunk-6's, whose sign-off fails
   electrical and routing (below).
