@@ -134,10 +134,9 @@ The top
      - running when this record was written
 
 The top's route stage repeats trunk-6's session by session and ends on
-the same figures, as it should
-for the same inputs at the same thread counts: the bank and its views are
-the first start's, and the top's floorplan is the one the scripts before
-the change write. So the top's later stages can be expected to follow
+the same figures, as it would for the same inputs at the same thread
+counts: the bank's sign-off figures equal the first start's, and the top's
+floorplan is the one the scripts before the change write. So the top's later stages can be expected to follow
 trunk-6 to its sign-off, which fails electrical (two data pins over the
 slew limit) and routing (a short at ``u_bank4``'s pin edge); this run did
 not get there, and that expectation is not a result.
