@@ -11,7 +11,9 @@ an empty folder outside it and the locked limits beside the clone. Threads
 and cores were the flow's pinned counts, as in the first start of release
 1.3: six for the bank's stages on cores 8 to 13, eight for routing and for
 the top on cores 7 to 14, six jobs for each sign-off. It started on
-2026-12-27 at 15:42 UTC.
+2026-12-27 at 15:42 UTC, was stopped by the session's end at about 21:58,
+started again at 22:11 from its stage databases (below), and ended on
+2026-12-28 at 03:07 UTC.
 
 Before the run
 --------------
@@ -130,16 +132,118 @@ The top
      - flow setup -12.5 ps, hold -8.3 ps at aged SS and +3.9 ps at FF,
        before the ECO rounds, as in trunk-6; the route stage took 203
        minutes (109 in trunk-6)
-   * - ECO round one (from 21:48)
-     - running when this record was written
+   * - ECO round one (22:11 to 23:37, after the restart below)
+     - 2 markers, 100 nets near them routed again, 104 data and 5 clock
+       drivers up one step, 24 hold buffers; one route attempt stopped on
+       a pin without access (``dispatch_opa[81]_reg``) and its 5 nets
+       were routed again; the trunk check passes; flow setup -0.4 ps,
+       hold +11.5 ps at aged SS and +6.1 ps at FF
+   * - ECO round two (23:37 to 00:40)
+     - 90 markers of round one, 6,450 nets near them routed again with
+       127 trunk nets kept in place, 17 data drivers up one step; the
+       trunk check passes; flow setup +1.6 ps, hold +9.9 ps at aged SS and
+       +6.5 ps at FF
+   * - slew stage (00:40 to 01:24)
+     - 12 drivers sized (``wire46141`` BUFx2 to BUFx4, estimated 106.3 ps
+       for ``wire31421/A``; ``_16665_`` INVx4 to INVx6, estimated 104.8
+       ps), 2 bank outputs given a buffer, 2 corner repeaters, and
+       ``net46141`` left over the target with no corner outside the banks;
+       the two markers of round two at ``u_bank4``'s edge (the short of
+       ``gen_pipe[3].u_collector.gen_buffer[4].u_buffer.bank_data[15]``
+       on M5 and M6 at 135.74, 115.48 um) were blocked for the stage's
+       route, which ended with 4 markers there; the trunk check passes;
+       flow setup +1.5 ps, hold +10.2 ps at aged SS and +6.5 ps at FF;
+       ``wire31421/A`` 139.0 ps and ``place36850/A`` 121.2 ps at aged SS
+   * - GDS (to 01:25)
+     - written
+   * - trunk check on the final top
+     - pass: every trunk wire, via and patch of 533 nets is on M6 or M7
+       or is pin access (10,778 pin access shapes, at most 1.97 um past a
+       pin)
+   * - scan shift, SLVT share
+     - pass: 113 chains, 37,428 flops; SLVT 0.53% (173 of 32,763 cells)
+   * - top floorplan check
+     - fails, as on the placed top above (``prdata[22]_reg``)
+   * - top sign-off (01:25 to 02:43)
+     - ``SIGNOFF FAIL kaolin_smu (not signed off): 28 passed; failed:
+       routing, electrical`` (and 4 not applicable: frozen, antenna,
+       rebuilt, faults); ``slack`` (30 items), ``drc``, ``lvs``,
+       ``grid``, ``ir``, ``clocks``, ``power`` and ``mutants`` among those
+       that pass. Setup +1.5 ps, hold +6.5 ps; power 114.9 mW with the
+       banks; IR drop 1.29% (8.11 mV); port skew 31.4 ps
 
-The top's route stage repeats trunk-6's session by session and ends on
-the same figures, as it would for the same inputs at the same thread
-counts: the bank's sign-off figures equal the first start's, and the top's
-floorplan is the one the scripts before the change write. So the top's later stages can be expected to follow
-trunk-6 to its sign-off, which fails electrical (two data pins over the
-slew limit) and routing (a short at ``u_bank4``'s pin edge); this run did
-not get there, and that expectation is not a result.
+Every count and figure of the top's ECO rounds and slew stage above equals
+trunk-6's, and the top's sign-off fails on the same two things as trunk-6's:
+
+* ``electrical``: data slew over the 120 ps limit on ``wire31421/A``
+  (139.0 ps at aged SS, 127.4 ps at TT, 122.1 ps at FF, in function and
+  shift modes) and ``place36850/A`` (121.2 ps at aged SS).
+* ``routing``: two shorts on M5 and two on M6 of
+  ``gen_pipe[3].u_collector.gen_buffer[4].u_buffer.bank_data[15]`` with
+  ``u_bank4`` and its obstruction at (135.756, 115.520) and (135.767,
+  115.536) um, beside that bank's pin ``rsp3_data[15]``.
+
+Neither comes from the outlines, which are the ones the scripts before
+3a6e8a2 build for the same netlists; trunk-6's record reads both from its
+final database. They are not mended here, and the top is no release.
+
+The checks that read both levels' sign-off runs, after the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock-pin slew of the top (02:43 to 02:48)
+     - pass: 57.0 ps at aged SS (``clkbuf_trunk_u_bank4/A``), 48.1 ps at
+       TT and 46.6 ps at FF (``clkbuf_trunk_centre/A``), in both modes
+   * - summed IR drop (02:48)
+     - pass: VDD 1.539% (bank 0.251%, top 1.288%), VSS 1.545% (bank
+       0.374%, top 1.171%), against 2.5%
+   * - flat timing at aged SS (02:48 to about 02:57)
+     - fails on three targets: clock skew across the hierarchy 107.6 ps
+       late and 90.8 ps early against 100 ps; insertion delay 615.2 ps at
+       ``gen_pipe[1].u_ingress.entries[110]_reg/CLK`` against 595 ps;
+       setup -1.5 ps on one of 81,141 endpoints, from
+       ``u_bank0/rsp3_valid_reg`` to the top's
+       ``pipe3_rsp_data[10]_reg``. The top's own flops reach 507.6 to
+       615.2 ps and the banks' 507.8 to 578.6 ps. Hold +5.3 ps
+   * - flat timing at FF (to 03:07)
+     - pass: setup +306.9 ps, hold +6.5 ps, skew 62.6 ps, insertion
+       344.9 ps
+
+Release 1.2's layout passed flat timing at aged SS with skew 77.7 ps and
+insertion 584.4 ps. The flow's own tree report of this top (the stages'
+``*_tree.txt``) already reads over the limits after the route stage:
+across the hierarchy 110.0 ps and 581.1 ps at the tree stage on estimated
+wires, 103.3 ps and 611.1 ps after the route stage, 106.5 ps and 613.8 ps
+after ECO round one and 107.6 ps and 615.2 ps at the end, the latest sinks
+being the top's own flops. So the ECO rounds did not make the miss; which
+part of the route stage lengthened the top's tree (the trunk sessions
+route the failed trunk nets again inside layer fences) was not read. trunk-6 did
+not reach this check, so this miss is new to this run.
+``make signoff`` ended at 03:07 with 14 steps passed and 3 failed
+(``flat-timing``, ``floorplan-top``, ``top-signoff``).
+
+The restart
+-----------
+
+The session's end stopped the run at about 21:58, in the top's ECO round
+one. At 22:11 ``make signoff`` was started again in the same clone and
+build folder, with the same commit, threads and cores. The stages' stamps
+hash their inputs' content, so every stage through the top's route stage
+was found up to date and kept, and the top began again at ECO round one
+from the route stage's database. The step script runs the bank's sign-off
+and the bank's own checks on every start, so they ran again beside the
+top: SIGNOFF PASS with 29 checks and the same figures (22:11 to 22:27),
+and the same results for the four-state reset, scan, SLVT, trunk and
+clock-pin slew checks. Both parts ran the flow's pinned thread counts, at
+which a stage repeats exactly, so the restart gives the layout that one
+unbroken run would have given.
+
+``outline-1-top.png`` beside this record is the final top, drawn by
+``flow/top/layout_image.tcl`` (the ``top-route-image`` settings) from a
+copy of the run's final database.
 
 Time
 ----
@@ -147,10 +251,11 @@ Time
 This machine is slower than the one that ran the first start of release
 1.3: the bank's layout and views took 150 minutes (15:42 to 18:12) against
 85, its route stage 87 minutes against about 50, and the top's trunk route
-19 minutes against 11. The detailed router kept its eight threads busy (its first signal
-iteration in the bank used 2 hours of processor time in 16 minutes), so the
-cores themselves are slower. At that
-ratio the top's layout and sign-off, about 4.5 hours in trunk-6, take about
-8 hours here, so ``make signoff`` at the pinned threads needs about ten
-hours, longer than a session. The run was in the top's ECO round one when
-this record was written, and the session's end stops it.
+19 minutes against 11. The detailed router kept its eight threads busy
+(its first signal iteration in the bank used 2 hours of processor time in
+16 minutes), so the cores themselves are slower. The top's route stage
+took 203 minutes, its two ECO rounds 149 minutes (to 00:40), the slew
+stage and GDS 45 minutes, its sign-off 78 minutes, and the checks after
+it 24 minutes. Leaving out the ten minutes of ECO round one that the stop
+lost and the gap before the restart, ``make signoff`` took 662 minutes,
+about eleven hours, at the pinned threads, longer than a session.

@@ -33,18 +33,20 @@ ECO rounds leave the hub trunk's drivers at their size (43e0b15). From
 checks fail on any other.
 
 Run outline-1 (`runs/outline-1.rst`) is `make signoff` at 3a6e8a2 from a
-clean checkout. Both levels were built in their frozen outlines. The bank
-gives SIGNOFF PASS with 29 checks, setup +0.1 ps and hold +8.8 ps, and its
-trunk check passes after every route and on the final layout. The run did
-not reach the top's sign-off: the top's trunk sessions took the trunk
-route's 130 shapes off M6 and M7 to none in five sessions, as in trunk-6
-session by session, its route stage ended on trunk-6's figures, and ECO
-round one was running when this was written.
-The top's own floorplan check fails on its placement, where one register
-stands three sites over the spine's east edge. In the scratch run trunk-6
-(`runs/trunk-6.rst`) the top with the same trunk flow kept its trunk on its
-layers to the end but did not sign off: two data pins over the slew limit
-and one short at a bank's pin edge.
+clean checkout, started again once from its stage databases after a session
+stop. Both levels were built in their frozen outlines. The bank gives
+SIGNOFF PASS with 29 checks, setup +0.1 ps and hold +8.8 ps. The top does not
+sign off: SIGNOFF FAIL with 28 checks passed, `electrical` failing on two data
+pins over the 120 ps slew limit (`wire31421/A` 139.0 ps, `place36850/A`
+121.2 ps at aged SS) and `routing` on four shorts of one net at `u_bank4`'s
+pin edge. These are the two failures of the scratch run trunk-6
+(`runs/trunk-6.rst`), whose top layout outline-1 repeats stage by stage. The
+trunk check passes at both levels after every route and on the final
+layouts. Flat timing fails at aged SS, new in this run: clock skew across
+the hierarchy 107.6 ps and insertion 615.2 ps against 100 and 595 ps, and one
+crossing path at -1.5 ps; it passes at FF. The top's own floorplan check
+fails on its placement, where one register stands three sites over the
+spine's east edge.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
@@ -60,20 +62,20 @@ from release-1.2 at 5f91cc4, unless a row names another run.
 | bank IR drop | 0.5% share of 2.5% | VSS 0.37% (2.35 mV), VDD 0.25% | outline-1 |
 | bank power at aged SS, sustained workload | | 12.9 mW | outline-1 |
 | bank trunk on M5 and M6 | every segment | none off after every route and on the final layout; release-1.2: 4 wires and vias off, on 2 of 29 nets | outline-1, `check-trunk-bank` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks (lock, DRC, LVS, routing) | release-1.2 |
-| top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps), bank inputs +26.5 ps | release-1.2 |
-| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical) | release-1.2 |
-| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`) | release-1.2 |
-| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps aged SS, 49.7 ps TT, 48.2 ps FF | release-1.2, `check-clock-slew-top` |
-| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps) | release-1.2, `check-flat-timing` |
-| flat timing | setup, hold at aged SS and FF | setup +1.3 ps (+6.8 ps across levels), hold +7.5 ps, FF hold +5.5 ps | release-1.2, `check-flat-timing` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks (lock, DRC, LVS, routing); outline-1: FAIL, 28 passed, electrical and routing failed | release-1.2, outline-1 |
+| top setup at aged SS, hold at FF | 0 ps | +7.4 ps, +5.5 ps (hold at aged SS +13.0 ps), bank inputs +26.5 ps; outline-1: +1.5 ps, +6.5 ps | release-1.2, outline-1 |
+| top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical); outline-1: 139.0 ps (`wire31421/A`) and 121.2 ps (`place36850/A`), failed | release-1.2, outline-1 |
+| top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`); outline-1: 31.4 ps (sign-off's figure) | release-1.2, outline-1 |
+| top clock-pin slew, every corner and mode | 60 ps | 57.8 ps aged SS, 49.7 ps TT, 48.2 ps FF; outline-1: 57.0, 48.1, 46.6 ps | release-1.2, outline-1, `check-clock-slew-top` |
+| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps); outline-1: 107.6 ps, 615.2 ps, failed (FF 62.6 ps, 344.9 ps) | release-1.2, outline-1, `check-flat-timing` |
+| flat timing | setup, hold at aged SS and FF | setup +1.3 ps (+6.8 ps across levels), hold +7.5 ps, FF hold +5.5 ps; outline-1: setup -1.5 ps on one path across levels (`u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`), failed, hold +5.3 ps, FF hold +6.5 ps | release-1.2, outline-1, `check-flat-timing` |
 | top global route | no overflow | 0 overflow | top-23 (the same route stage) |
-| top detailed route | 0 markers | 0 after the slew stage | release-1.2 |
-| top power at aged SS, sustained workload | | 114.9 mW with the banks | release-1.2 |
+| top detailed route | 0 markers | 0 after the slew stage; outline-1: 4 (shorts of one net at `u_bank4`'s pin edge), failed | release-1.2, outline-1 |
+| top power at aged SS, sustained workload | | 114.9 mW with the banks (outline-1: the same) | release-1.2, outline-1 |
 | top pipeline pin to its first cell | 10 um (own floorplan target) | 0.4 um (top-17: 80.1 um) | release-1.2, `check-top-floorplan` |
-| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% | release-1.2 |
-| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% | release-1.2, `check-ir-sum` |
-| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two; outline-1 (3a6e8a2): the same 130 on 34 nets, and none after five sessions | release-1.2, trunk-5, trunk-6, outline-1, `check-trunk-top` |
+| top IR drop, bumps on a 50 um grid | 2.0% share of 2.5% | VDD 1.29%, VSS 1.17% (outline-1: the same) | release-1.2, outline-1 |
+| IR drop of both levels summed | 2.5% per rail | VDD 1.54%, VSS 1.54% (outline-1: the same) | release-1.2, outline-1, `check-ir-sum` |
+| top trunk on M6 and M7 | every segment | 178 off (6 of them patches), most from the trunk route (open); trunk-6 (480cf26): 130 on 34 nets after the trunk route, none after five trunk sessions, and none after the signal route and ECO rounds one and two; outline-1 (3a6e8a2): the same 130 on 34 nets, none after five sessions, after every later route and on the final layout | release-1.2, trunk-5, trunk-6, outline-1, `check-trunk-top` |
 | latency without contention | 12 cycles | 8 cycles | release-1.2 sign-off (+test=latency) |
 | sustained throughput, spread banks (each pipeline steps through the eight banks in turn, pipe p from bank 2p) | 3.99 requests a cycle | 4.000 | release-1.2 sign-off (+test=workload) |
 | throughput, pipe p to bank 2p | 4 requests a cycle | 4.000 | release-1.2 sign-off (+test=fixedmap) |
@@ -109,14 +111,29 @@ or bank outline. Run outline-1 built exactly these.
 
 ## Open
 
-- The top at 3a6e8a2 has no sign-off verdict. In run outline-1 the bank's layout
-  and views took 2.5 hours, where the same stages took 1.4 hours in the
-  first start of release 1.3 on the machine before; the top's layout and
-  sign-off took about 4.5 hours there (trunk-6), and the top was in its
-  first ECO round when this was written. A whole `make signoff`
-  at the pinned threads needs about ten hours on this machine, longer than
-  a session. The top's route stage repeats trunk-6's, whose sign-off fails
-  electrical and routing (below).
+- The top at 3a6e8a2 does not sign off (run outline-1): `electrical` fails on
+  `wire31421/A` (139.0 ps at aged SS, 127.4 ps at TT, 122.1 ps at FF), whose
+  driver the slew stage sized up but could not give a repeater, and on
+  `place36850/A` (121.2 ps at aged SS); `routing` fails on a short of
+  `bank_data[15]` into `u_bank4`'s obstruction beside its pin edge, which the
+  slew stage's blockage over the marker did not mend. trunk-6 had the same
+  two failures on the same layout. Both need a flow fix and then a release,
+  a run from an empty build folder; release 1.2 stays the signed-off
+  release until then.
+- Flat timing at aged SS fails on outline-1's layout: clock skew across the
+  hierarchy 107.6 ps late against 100 ps, insertion 615.2 ps at
+  `gen_pipe[1].u_ingress.entries[110]_reg/CLK` against 595 ps, and setup
+  -1.5 ps from `u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`. The
+  flow's own tree report reads the top's tree over both limits from the
+  route stage on (611.1 ps and 103.3 ps there); which part of the route
+  stage lengthened it was not read. trunk-6 did not reach
+  this check.
+- A whole `make signoff` at the pinned threads takes about eleven hours on
+  this machine (outline-1: the bank's layout and views 2.5 hours, the top's
+  route stage 3.4 hours, its ECO rounds, slew stage and GDS 3.2 hours, its
+  sign-off 1.3 hours), longer than a session. Outline-1 was started again
+  from its stage databases after a session stop, which repeats at the
+  pinned threads what one unbroken run gives.
 - The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
   stands in the north margin with its last three sites (0.162 um) over the
   spine's east edge. Global placement keeps the logic in a region over the
@@ -128,15 +145,10 @@ or bank outline. Run outline-1 built exactly these.
   router has no layer bound for one net, so the route stage routes each
   failed net again with the layers below the trunk's blocked around it
   except at its own pins (runs trunk-5 and trunk-6), and the check and its
-  sessions follow every later route. In trunk-6 the bank had no miss at
-  any stage and signed off, and the top had none from its route stage to
-  the end. The top's sign-off on that layout fails electrical and routing,
-  on two things outside the trunk: `wire31421/A` at 139.0 ps, whose driver
-  the slew stage sized up but could not give a repeater, and a short of
-  `bank_data[15]` into `u_bank4`'s obstruction beside its pin edge, which
-  the slew stage's blockage over the marker did not mend. Both need a fix
-  before release 1.3, a run from an empty build folder. The rows stay until
-  a release passes the check.
+  sessions follow every later route. In trunk-6 and outline-1 the bank had
+  no miss at any stage and signed off, and the top had none from its route
+  stage to the end, but that top fails its sign-off on the two things in the
+  first item. The rows stay until a release passes the check.
 - Of the mutant survivors of other draws, three of the top's are proved
   equivalent (`make proofs`). One more of the top's and two of the bank's stay
   listed with their reasons in `doc/design_review.rst`.
