@@ -13,7 +13,7 @@ and cores were the flow's pinned counts, as in the first start of release
 the top on cores 7 to 14, six jobs for each sign-off. It started on
 2026-12-27 at 15:42 UTC, was stopped by the session's end at about 21:58,
 started again at 22:11 from its stage databases (below), and ended on
-2026-12-28 at 03:07 UTC.
+2026-12-28 at 03:04 UTC.
 
 Before the run
 --------------
@@ -172,8 +172,9 @@ The top
        that pass. Setup +1.5 ps, hold +6.5 ps; power 114.9 mW with the
        banks; IR drop 1.29% (8.11 mV); port skew 31.4 ps
 
-Every count and figure of the top's ECO rounds and slew stage above equals
-trunk-6's, and the top's sign-off fails on the same two things as trunk-6's:
+Every count and figure of the top's ECO rounds and slew stage that
+trunk-6's record gives is the same here, and the top's sign-off fails on
+the same two things as trunk-6's:
 
 * ``electrical``: data slew over the 120 ps limit on ``wire31421/A``
   (139.0 ps at aged SS, 127.4 ps at TT, 122.1 ps at FF, in function and
@@ -208,7 +209,7 @@ The checks that read both levels' sign-off runs, after the top's sign-off:
        ``u_bank0/rsp3_valid_reg`` to the top's
        ``pipe3_rsp_data[10]_reg``. The top's own flops reach 507.6 to
        615.2 ps and the banks' 507.8 to 578.6 ps. Hold +5.3 ps
-   * - flat timing at FF (to 03:07)
+   * - flat timing at FF (to 03:04)
      - pass: setup +306.9 ps, hold +6.5 ps, skew 62.6 ps, insertion
        344.9 ps
 
@@ -222,8 +223,17 @@ being the top's own flops. So the ECO rounds did not make the miss; which
 part of the route stage lengthened the top's tree (the trunk sessions
 route the failed trunk nets again inside layer fences) was not read. trunk-6 did
 not reach this check, so this miss is new to this run.
-``make signoff`` ended at 03:07 with 14 steps passed and 3 failed
+``make signoff`` ended at 03:04 with 14 steps passed and 3 failed
 (``flat-timing``, ``floorplan-top``, ``top-signoff``).
+
+``make views`` then wrote the hand-off views (03:04 to 03:14), and ``make
+views-checks`` passed on them (03:14 to 03:23): the top's netlist read back
+against its abstract, its 528 pipeline pins in order on the west edge, its
+Liberty views within 2.9 ps of flat timing at aged SS and passing at FF,
+and both GDS files. The hand-off abstracts carry the frozen outlines:
+``SIZE 125.874 BY 84.51`` for ``smu_bank`` and ``SIZE 302.832 BY 376.11``
+for ``kaolin_smu``, whose final DEF has ``DIEAREA ( 0 0 ) ( 302832 376110
+)``.
 
 The restart
 -----------
@@ -256,6 +266,6 @@ This machine is slower than the one that ran the first start of release
 16 minutes), so the cores themselves are slower. The top's route stage
 took 203 minutes, its two ECO rounds 149 minutes (to 00:40), the slew
 stage and GDS 45 minutes, its sign-off 78 minutes, and the checks after
-it 24 minutes. Leaving out the ten minutes of ECO round one that the stop
-lost and the gap before the restart, ``make signoff`` took 662 minutes,
+it 21 minutes. Leaving out the ten minutes of ECO round one that the stop
+lost and the gap before the restart, ``make signoff`` took 659 minutes,
 about eleven hours, at the pinned threads, longer than a session.

@@ -46,7 +46,8 @@ layouts. Flat timing fails at aged SS, new in this run: clock skew across
 the hierarchy 107.6 ps and insertion 615.2 ps against 100 and 595 ps, and one
 crossing path at -1.5 ps; it passes at FF. The top's own floorplan check
 fails on its placement, where one register stands three sites over the
-spine's east edge.
+spine's east edge. `make views` and `make views-checks` pass on this
+layout, and the hand-off abstracts carry the frozen outlines.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
