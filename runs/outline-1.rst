@@ -247,9 +247,9 @@ from the route stage's database. The step script runs the bank's sign-off
 and the bank's own checks on every start, so they ran again beside the
 top: SIGNOFF PASS with 29 checks and the same figures (22:11 to 22:27),
 and the same results for the four-state reset, scan, SLVT, trunk and
-clock-pin slew checks. Both parts ran the flow's pinned thread counts, at
-which a stage repeats exactly, so the restart gives the layout that one
-unbroken run would have given.
+clock-pin slew checks. Both parts ran the flow's pinned thread counts, and
+every count and figure that trunk-6's record gives for the stages after
+the restart (which trunk-6 ran without a stop) is the same here.
 
 ``outline-1-top.png`` beside this record is the final top, drawn by
 ``flow/top/layout_image.tcl`` (the ``top-route-image`` settings) from a

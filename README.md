@@ -127,14 +127,13 @@ or bank outline. Run outline-1 built exactly these.
   -1.5 ps from `u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`. The
   flow's own tree report reads the top's tree over both limits from the
   route stage on (611.1 ps and 103.3 ps there); which part of the route
-  stage lengthened it was not read. trunk-6 did not reach
-  this check.
+  stage lengthened it was not read. trunk-6 did not reach this check.
 - A whole `make signoff` at the pinned threads takes about eleven hours on
   this machine (outline-1: the bank's layout and views 2.5 hours, the top's
   route stage 3.4 hours, its ECO rounds, slew stage and GDS 3.2 hours, its
   sign-off 1.3 hours), longer than a session. Outline-1 was started again
-  from its stage databases after a session stop, which repeats at the
-  pinned threads what one unbroken run gives.
+  after a session stop, and the stages' stamps began the top again at ECO
+  round one from the same route database.
 - The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
   stands in the north margin with its last three sites (0.162 um) over the
   spine's east edge. Global placement keeps the logic in a region over the
