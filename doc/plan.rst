@@ -411,6 +411,15 @@ in the hub at about 50%. Dispatch broadcasts each pipeline's payload north and
 south along the spine with a valid bit for each bank, so no top-to-bank path is
 longer than about 1.5 rows (about 140 um).
 
+Only repeaters, the clock tree's buffers, taps and fill may stand outside the
+spine. Global placement holds every cell in a region over the spine, which is
+removed afterwards, because the legalizer treats a region as a fence and
+would keep the later repeaters out of the spine. Every legalization at the
+top therefore ends by moving any cell of logic that it left outside back onto
+the nearest free sites inside the edge, holding it there while the others
+are legalized again. In run outline-1 the legalizer had put ``prdata[22]_reg``
+three sites over the east edge.
+
 The 528 pipeline pins are spread over the west edge at 0.712 um. Each pin
 runs in the west strip to the nearest inner channel. Channel 1 (y = 277.57 to
 287.57) takes pipe 0 and the north half of pipe 1, which is 198 wires. Channel
@@ -766,8 +775,12 @@ above, and not a wider corridor, are the fix.
 The builder's tree is then mended in two ways. A leaf whose flops see more
 than 45 ps at the slow corner on placement estimates is split by location
 into groups of at most 40 um (width plus height), each behind its own
-buffer, and an upper net's loads over 45 ps get a buffer midway from the
-driver. Then each group of flops, behind its clock gate or its leaf, gets a
+buffer. An upper net with a load over 45 ps is split the same way, each
+group behind a buffer midway from the driver, and its near loads are grouped
+as well, so that every flop below the net gains exactly one buffer. A delay
+chain sits at a clock gate and cannot balance the gate's own flops, so a
+split that buffered only some of them would stay as skew (run outline-1).
+Then each group of flops, behind its clock gate or its leaf, gets a
 chain of delay buffers that brings its mean arrival to the banks' flops (the
 bank pins' arrival plus the bank's own 299 ps). The chain's buffers stand
 evenly along the line from the driver to the group, so they also repeat that

@@ -248,7 +248,7 @@ $(TOP_STITCH): $(TOP)/stitch.stamp
 	@cat $(TOP)/reports/stitch.txt
 
 $(TOP)/place.stamp: $(TOP_STITCH) FORCE
-	@$(STAMP) $@ flow/top/place.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_STITCH) $(TOP_VIEWS)/smu_bank_SS.lib \
+	@$(STAMP) $@ flow/top/place.tcl flow/top/spine.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_STITCH) $(TOP_VIEWS)/smu_bank_SS.lib \
 	  layer=$(TOP_MAX_ROUTING_LAYER) pin_buffer=$(TOP_PIN_BUFFER)/$(TOP_PIN_BUFFER_DISTANCE)
 $(TOP_PLACE): $(TOP)/place.stamp
 	@$(call run,$(TOP_LOGS)/place.log,$(TOP_ENV) STAGE_INPUT=$(TOP_STITCH) STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/top/place.tcl)
@@ -259,7 +259,7 @@ TOP_CORNER_VIEWS = $(TOP_VIEWS)/smu_bank_SS.lib $(TOP_VIEWS)/smu_bank_FF.lib
 
 $(TOP)/cts.stamp: $(TOP_PLACE) FORCE
 	@test -n "$(TOP_BANK_INSERTION_SLOW)" -a -n "$(TOP_BANK_INSERTION_FAST)" || { echo "top: no bank insertion figures in $(TOP_BANK_TREE)"; exit 1; }
-	@$(STAMP) $@ flow/top/cts.tcl flow/common/hold_slow.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
+	@$(STAMP) $@ flow/top/cts.tcl flow/top/spine.tcl flow/common/hold_slow.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_PLACE) \
 	  $(TOP_CORNER_VIEWS) root=$(TOP_CTS_ROOT_BUFFER) buffers="$(TOP_CTS_BUFFERS)" \
 	  cluster=$(TOP_CTS_CLUSTER_SIZE)/$(TOP_CTS_CLUSTER_DIAMETER)/$(TOP_CTS_GATE_CLUSTER_SIZE)/$(TOP_CTS_GATE_CLUSTER_DIAMETER) \
 	  trunk=$(TOP_TRUNK_LAYER)/$(TOP_TRUNK_BUFFER) builder=$(TOP_CTS_MAX_SLEW)/$(TOP_CTS_BUFFER_DISTANCE) split=$(TOP_CLOCK_SLEW_TARGET)/$(TOP_CLOCK_SPLIT_DIAMETER)/$(TOP_CLOCK_SPLIT_BUFFER) delay=$(TOP_DELAY_BUFFER)/$(TOP_DELAY_STEP) drift="$(TOP_HUB_DRIFT)" clock=$(TOP_CLOCK_LAYERS) \
@@ -290,7 +290,7 @@ define top_finish
 endef
 
 $(TOP)/route.stamp: $(TOP_CTS) FORCE
-	@$(STAMP) $@ flow/top/route.tcl flow/top/route_signal.tcl flow/top/finish.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl \
+	@$(STAMP) $@ flow/top/route.tcl flow/top/spine.tcl flow/top/route_signal.tcl flow/top/finish.tcl flow/top/corners.tcl flow/top/tree_figures.tcl flow/common/corners.tcl \
 	  flow/common/hold.tcl flow/common/reports.tcl $(TOP_KIT) $(TOP_TIMING) $(TOP_CTS) \
 	  $(TOP_CORNER_VIEWS) clock=$(TOP_CLOCK_LAYERS) adjustment=$(TOP_ROUTE_ADJUSTMENT)/$(TOP_CLOCK_ADJUSTMENT) passes=$(TOP_ROUTE_END_ITERATION) \
 	  fill="$(TOP_FILL_CELLS)" trunk=$(TOP_TRUNK_LAYER) bank="$(TOP_BANK_INSERTION_SLOW)/$(TOP_BANK_INSERTION_FAST)" margins=$(TOP_ROUTE_SETUP_MARGIN)/$(TOP_ROUTE_SLEW_MARGIN)/$(TOP_HOLD_MARGIN) \

@@ -14,8 +14,13 @@ step() {
     shift
     echo "== $name: $* ($(date -u +%H:%M))"
     if "$@" >"$out/$name.log" 2>&1; then
-        echo pass >"$out/$name.result"
-        echo "== $name: pass ($(date -u +%H:%M))"
+        if grep -q '^SIGNOFF OPEN' "$out/$name.log"; then
+            echo open >"$out/$name.result"
+            echo "== $name: open ($(date -u +%H:%M))"
+        else
+            echo pass >"$out/$name.result"
+            echo "== $name: pass ($(date -u +%H:%M))"
+        fi
     else
         echo FAIL >"$out/$name.result"
         echo "== $name: FAIL ($(date -u +%H:%M))"
@@ -24,7 +29,8 @@ step() {
 }
 
 # An OPEN verdict, with every miss on the pending list, exits 0 and lets the
-# next level go on, but only SIGNOFF PASS is signed off.
+# next level go on, but only SIGNOFF PASS is signed off, so the step counts
+# as open and make signoff fails.
 
 # bank: layout and views
 step bank-layout make bank-eco bank-views
@@ -66,6 +72,7 @@ tail -n 1 "$out/bank-signoff.log" "$out/top-signoff.log"
 passed=$(grep -l '^pass' "$out"/*.result | wc -l)
 failures=$(grep -l '^FAIL' "$out"/*.result | xargs -r -n 1 basename | sed 's/\.result$//' | tr '\n' ' ')
 failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
+opened=$(grep -l '^open' "$out"/*.result | wc -l)
 [ -n "$failures" ] && echo "failed: $failures"
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+echo "$passed passed, $opened open, $failed failed"
+[ "$failed" = 0 ] && [ "$opened" = 0 ]

@@ -1,5 +1,6 @@
 # kaolin_smu clock trees: the clk_core trunk to the banks and the hub, the hub's and pclk's trees, then repair at both corners
 source flow/top/views.tcl
+source flow/top/spine.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
 source flow/common/hold.tcl
@@ -220,9 +221,12 @@ estimate_parasitics -placement
 # top. A leaf net whose flops see more than CLOCK_SLEW_TARGET at the slow
 # corner is split by location into groups of at most CLOCK_SPLIT_DIAMETER
 # (width plus height), each behind a buffer at its centre, so every flop of
-# the net gains the same buffer. On an upper net only the loads over the
-# target are grouped, each group behind a buffer midway from the driver.
-# The delay chains below then balance the groups.
+# the net gains the same buffer. An upper net with a load over the target
+# is split the same way, each group behind a buffer midway from the driver.
+# Its near loads are grouped too: in run outline-1 only the far ones were,
+# and the flops of one clock gate then lay one buffer apart (49 ps on the
+# routed top), which no delay chain at the gate can take back. The delay
+# chains below then balance the groups.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -313,7 +317,7 @@ proc split_clock_nets {root_nets limit diameter buffer} {
         continue
       }
       lassign [$driver getAvgXY] found x_driver y_driver
-      foreach group [load_groups [expr {$leaf ? $loads : $far}] [expr {$diameter * $dbu}]] {
+      foreach group [load_groups $loads [expr {$diameter * $dbu}]] {
         set xs {}
         set ys {}
         foreach iterm $group {
@@ -585,7 +589,7 @@ repair_hold_fresh $::env(HOLD_MARGIN)
 repair_design
 
 # Legal placement
-detailed_placement
+legalize_in_spine
 check_placement -verbose
 global_connect
 

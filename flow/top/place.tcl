@@ -1,5 +1,6 @@
 # kaolin_smu electrical repair and legal placement at aged SS, ideal clocks
 source flow/top/views.tcl
+source flow/top/spine.tcl
 read_top_libraries SS
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
@@ -49,7 +50,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legal placement
-detailed_placement
+legalize_in_spine
 
 # Second repair
 # The strip beside the banks has no rows, and legalization moves repeaters by
@@ -57,7 +58,7 @@ detailed_placement
 # the first round. They are repaired again on the legal placement.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize_in_spine
 optimize_mirroring
 check_placement -verbose
 

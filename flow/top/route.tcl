@@ -1,5 +1,6 @@
 # kaolin_smu routing: global route, repair, antennas and the trunk routed alone
 source flow/top/views.tcl
+source flow/top/spine.tcl
 source flow/top/corners.tcl
 source flow/top/tree_figures.tcl
 source flow/common/hold.tcl
@@ -97,7 +98,7 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "route: $moved stranded repeaters moved to the spine"
-detailed_placement
+legalize_in_spine
 check_placement -verbose
 
 # Keep-outs along the banks' edges
@@ -164,7 +165,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_hold_fresh $::env(HOLD_MARGIN)
-detailed_placement
+legalize_in_spine
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
