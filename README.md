@@ -48,6 +48,20 @@ crossing path at -1.5 ps; it passes at FF. The top's own floorplan check
 fails on its placement, where one register stands three sites over the
 spine's east edge. `make views` and `make views-checks` pass on this
 layout, and the hand-off abstracts carry the frozen outlines.
+`signoff/pending` lists each of these misses with its figure and cause.
+
+Commit a2d5a9c mends the causes of the flat-timing and floorplan misses
+(`runs/tree-1.rst`). The tree stage split upper clock nets for slew by
+putting only their far loads behind a buffer, so the flops of four clock
+gates lay one buffer apart, and the legalizer had nothing that kept logic in
+the spine after global placement. On outline-1's databases the new tree
+stage estimates 79.8 ps of skew across the hierarchy (110.0 ps before), and
+the new place stage passes the top floorplan check. Run tree-1, `make
+signoff` at 3625d71 from a clean checkout, rebuilt the bank byte for byte as
+in outline-1 (SIGNOFF PASS, 29 checks) and the top through its tree stage,
+whose placement passes the top floorplan check. It stopped in the top's
+route stage and goes on from there, so flat timing is not yet measured on
+the new tree.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
@@ -68,7 +82,7 @@ from release-1.2 at 5f91cc4, unless a row names another run.
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical); outline-1: 139.0 ps (`wire31421/A`) and 121.2 ps (`place36850/A`), failed | release-1.2, outline-1 |
 | top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`); outline-1: 31.4 ps (sign-off's figure) | release-1.2, outline-1 |
 | top clock-pin slew, every corner and mode | 60 ps | 57.8 ps aged SS, 49.7 ps TT, 48.2 ps FF; outline-1: 57.0, 48.1, 46.6 ps | release-1.2, outline-1, `check-clock-slew-top` |
-| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps); outline-1: 107.6 ps, 615.2 ps, failed (FF 62.6 ps, 344.9 ps) | release-1.2, outline-1, `check-flat-timing` |
+| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps); outline-1: 107.6 ps, 615.2 ps, failed (FF 62.6 ps, 344.9 ps); tree-1's tree stage, placement estimate: 79.8 ps, 581.1 ps | release-1.2, outline-1, tree-1, `check-flat-timing` |
 | flat timing | setup, hold at aged SS and FF | setup +1.3 ps (+6.8 ps across levels), hold +7.5 ps, FF hold +5.5 ps; outline-1: setup -1.5 ps on one path across levels (`u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`), failed, hold +5.3 ps, FF hold +6.5 ps | release-1.2, outline-1, `check-flat-timing` |
 | top global route | no overflow | 0 overflow | top-23 (the same route stage) |
 | top detailed route | 0 markers | 0 after the slew stage; outline-1: 4 (shorts of one net at `u_bank4`'s pin edge), failed | release-1.2, outline-1 |
@@ -125,20 +139,20 @@ or bank outline. Run outline-1 built exactly these.
   hierarchy 107.6 ps late against 100 ps, insertion 615.2 ps at
   `gen_pipe[1].u_ingress.entries[110]_reg/CLK` against 595 ps, and setup
   -1.5 ps from `u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`. The
-  flow's own tree report reads the top's tree over both limits from the
-  route stage on (611.1 ps and 103.3 ps there); which part of the route
-  stage lengthened it was not read. trunk-6 did not reach this check.
+  tree stage had put up to 49 ps between the flops of one clock gate, which
+  a2d5a9c mends. The item stays open until a run of it passes the check.
 - A whole `make signoff` at the pinned threads takes about eleven hours on
   this machine (outline-1: the bank's layout and views 2.5 hours, the top's
   route stage 3.4 hours, its ECO rounds, slew stage and GDS 3.2 hours, its
   sign-off 1.3 hours), longer than a session. Outline-1 was started again
   after a session stop, and the stages' stamps began the top again at ECO
-  round one from the same route database.
+  round one from the same route database. Run tree-1 stopped in the top's
+  route stage in the same way and goes on from its stage databases.
 - The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
   stands in the north margin with its last three sites (0.162 um) over the
-  spine's east edge. Global placement keeps the logic in a region over the
-  spine and had the register inside it; the region is removed before
-  legalization, which moved the register 1.045 um east, across the edge.
+  spine's east edge, where the place stage's legalizer had moved it.
+  a2d5a9c moves logic that any top legalization leaves outside back into
+  the spine; the item stays open until a run of it passes the check.
 - Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
   route, which routes the trunk nets alone, leaves the bank's 4 misses and
   most of the top's 178, and the later routes keep them (run trunk-3). The
@@ -191,7 +205,7 @@ failed`.
 | `make bank-eco`, `make bank-views` | the bank to GDS, and its views for the top |
 | `make top-gds TOP_BANK_VIEWS=routed` | the top to GDS on the routed bank's views |
 | `make top-bump-sources` | the bump sources of the top's IR check |
-| `make signoff` | both levels to GDS, the sign-off and the own checks (hours) |
+| `make signoff` | both levels to GDS, the sign-off and the own checks (hours); it fails unless every sign-off gives SIGNOFF PASS and every own check passes, and counts an OPEN sign-off as open |
 | `make views` | hand-off views of both levels in `build/handoff/` |
 | `make own-checks`, `make bank-check-floorplan`, `make check-flat-timing`, `make check-scan-top`, `make views-checks` | own checks (the top's floorplan among them), the bank's floorplan, flat timing, top scan shift, views read back (each with a `-bad` twin) |
 | `make proofs`, `make proofs-bad` | proofs of unseen mutant survivors, and a control that must fail |
