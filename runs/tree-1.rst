@@ -165,7 +165,10 @@ from the tree stage on, to read the route stage early.
        none: the trunk check passed there after five sessions (05:00 to
        07:30 on the shared cores)
 
-The session that started the run stopped it in the top's route stage.
+The scratch copy was stopped at 09:28 in its signal route (1,226 markers
+after the router's third pass), before any routed tree figure, to free its
+cores for the landing checks. The session that started the run stopped it
+in the top's route stage.
 Nothing after the tree stage is judged here: the route, ECO rounds, slew
 stage, the top's sign-off, flat timing and the own checks on the final
 layouts were not reached. The stamps keep every finished stage, so the run
