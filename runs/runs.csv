@@ -57,4 +57,4 @@ release-1.2,2026-12-26,both,make signoff and make views from an empty build fold
 trunk-5,2026-12-26,both,scratch builds from release 1.2 trees: bank to sign-off (a27d84e); top route stage and ECO round one,0.00034,0.0,0.0086,0,0,,,trunk nets that fail the check routed again inside a layer fence; bank SIGNOFF PASS 29 checks with no trunk miss at any stage (setup +0.3 ps hold +8.6 ps; 7 routing threads); top trunk sessions 175 on 42 nets to 0 in 7 sessions; the signal route moved 1 trunk net; ECO round one resized a hub trunk buffer and left 122 (top sign-off not reached); figures are the bank sign-off
 trunk-6,2026-12-27,both,first start of release 1.3 at 60a7ade (bank to sign-off; top stopped in its route stage's trunk sessions); scratch top from its tree stage and scratch bank at 78ae305/480cf26,0.000132,0.0,0.0088,0,0,,,bank SIGNOFF PASS 29 checks with no trunk miss at any stage (the same layout at 60a7ade and 78ae305); first start's top sessions stuck on two nets (M2 run; M5 run outside the region) and eight nets never taken; scratch top at 480cf26 flow: 130 on 34 nets to none in five sessions and none after the signal route and ECO rounds one and two; figures are the bank sign-off
 outline-1,2026-12-27,both,"make signoff from an empty build folder at 3a6e8a2, restarted once at the top's ECO round one after a session stop (both sign-offs)",0.0015,0.0,0.0065,0,4,5122,39459,floorplans hold the frozen outlines: bank 125.874 x 84.510 um and top 302.832 x 376.110 um built; bank SIGNOFF PASS 29 checks (setup +0.1 ps hold +8.8 ps) with no trunk miss at any stage; top trunk check passes after every route and on the final layout; top SIGNOFF FAIL 28 passed: electrical (wire31421/A 139.0 ps and place36850/A 121.2 ps over 120 ps) and routing (4 shorts of bank_data[15] at u_bank4 pin edge) as trunk-6; top floorplan check fails on one register three sites over the spine edge; clock-pin slew and summed IR drop pass; make views and views-checks pass; figures are the top sign-off and the slew stage's route markers
-tree-1,2026-12-28,both,"make signoff from an empty build folder at 3625d71, stopped in the top's route stage (bank sign-off)",0.000132,0.0,0.008799,,,,,"upper clock nets split with every load behind a buffer and top logic held in the spine (a2d5a9c); bank equal to outline-1 byte for byte, SIGNOFF PASS 29 checks; top tree stage estimate skew 79.8 ps insertion 581.1 ps (outline-1 110.0 and 581.1), top floorplan check passes on the placed top; figures are the bank sign-off"
+tree-1,2026-12-28,both,"make signoff from an empty build folder at 3625d71, stopped in the top's route stage, resumed and routed the top; not yet past ECO round one (bank sign-off)",0.000132,0.0,0.008799,,,,,"upper clock nets split with every load behind a buffer and top logic held in the spine (a2d5a9c); bank equal to outline-1 byte for byte, SIGNOFF PASS 29 checks; top tree stage estimate skew 79.8 ps insertion 581.1 ps (outline-1 110.0 and 581.1), top floorplan check passes on the placed top; top route stage before ECO: flow setup -26.5 ps hold -2.5 ps SS +4.5 ps FF, 4 markers after signal route, flat-timing script by hand skew 73.1 ps insertion 580.7 ps setup -28.0 ps (outline-1 route stage 103.3 and 611.1); figures are the bank sign-off"

@@ -168,8 +168,108 @@ from the tree stage on, to read the route stage early.
 The scratch copy was stopped at 09:28 in its signal route (1,226 markers
 after the router's third pass), before any routed tree figure, to free its
 cores for the landing checks. The session that started the run stopped it
-in the top's route stage.
-Nothing after the tree stage is judged here: the route, ECO rounds, slew
-stage, the top's sign-off, flat timing and the own checks on the final
-layouts were not reached. The stamps keep every finished stage, so the run
-goes on from the top's route stage in the same clone and build folder.
+in the top's route stage, during its trunk sessions.
+
+The run resumed
+---------------
+
+On 2026-12-28 at 14:20 UTC the same ``make signoff`` was started again in
+the same clone and build folder, with the same cores and threads. The
+stamps hash their inputs' content, so the bank's layout and views and the
+top's stages through the tree stage were kept; the step script ran the
+bank's sign-off and its checks again, and the top's route stage began again
+from its tree-stage database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - bank sign-off and the bank's checks (14:20 to 14:40)
+     - SIGNOFF PASS, 29 checks, the same figures as above; four-state
+       reset, bank scan shift, SLVT, trunk check and clock-pin slew pass
+   * - trunk route (14:20 to 14:43)
+     - its database equals the scratch copy's byte for byte
+   * - trunk sessions (14:43 to 16:21)
+     - 130 shapes off M6 and M7 on 42 nets, then 79 on 28, 32 on 16, 11
+       on 9, 2 on 2 and none: the check passes on all 533 trunk nets after
+       five sessions, as in the scratch copy
+   * - signal route (16:21 to 17:47)
+     - 4 markers, all shorts at bank pin edges on M5 and M6:
+       ``gen_pipe[2].u_collector.gen_buffer[0].u_buffer.bank_tag[2]`` at
+       ``u_bank0`` (3) and ``net41672`` at ``u_bank4`` (1), the kind of
+       marker that the top's routing row in ``signoff/pending`` lists
+   * - trunk check after it (17:47 to 18:46)
+     - 2 shapes off on 1 net, then none after one session
+   * - finishing session (to 18:51)
+     - flow setup -26.5 ps (TNS -122.5 ps; the ten worst paths all from
+       ``u_bank7/rsp0_valid`` but one, whose pin slew is 120.7 ps), hold
+       -2.5 ps at aged SS and +4.5 ps at FF, before the ECO rounds
+       (outline-1: -12.5 ps, -8.3 ps, +3.9 ps)
+   * - ECO round one (from 18:51)
+     - running when this record was written
+
+The route stage's tree report, at aged SS on the extracted top, against
+outline-1's after the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - outline-1
+     - tree-1
+   * - hub flops (``clk_core``)
+     - 507.8 to 611.1 ps
+     - 524.4 to 575.5 ps (51.1 ps)
+   * - bank flops
+     - 513 to 584 ps
+     - 512.9 to 585.7 ps
+   * - skew across the hierarchy, insertion
+     - 103.3 ps, 611.1 ps
+     - 72.9 ps, 585.7 ps
+   * - the same at FF
+     -
+     - 38.1 ps, 293.0 ps
+
+The hub's flops land inside the span that the drift model gave at the tree
+stage (537.0 to 570.9 ps predicted) to within 13 ps at the early end and
+5 ps at the late end, and inside the bank's own span, so the bank sets the
+skew and insertion as in release 1.2.
+
+The project's flat-timing script (``make check-flat-timing`` with the
+route stage's netlist and parasitics named on the command line, and the
+bank's sign-off netlist and extraction; output outside the run's build
+folder, on cores 5 and 6) was run by hand on this route-stage database
+before the ECO rounds. It is a reading of an intermediate layout, not the
+run's flat-timing step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock (late skew, early skew, insertion)
+     - setup
+     - hold
+     - verdict
+   * - aged SS
+     - 73.1 ps, 61.0 ps, 580.7 ps
+     - -28.0 ps, ``u_bank7/rsp0_valid_reg`` to ``pipe0_rsp_data[24]_reg``
+       (15 endpoints below zero)
+     - -0.3 ps, ``pipe0_req_index[2]`` to
+       ``gen_pipe[0].u_ingress.input_request[78]_reg``
+     - FAIL (setup, hold)
+   * - FF
+     - 43.1 ps, 36.9 ps, 333.1 ps
+     - +301.6 ps
+     - +4.5 ps
+     - PASS
+
+The clock figures meet the targets (100 ps and 595 ps) at the route stage,
+where outline-1's did not. The setup and hold misses are those of the
+flow's own report before the ECO rounds, which repair them; whether the
+final layout meets flat timing is judged only by the run's flat-timing
+step, which had not been reached. Nothing after the route stage is judged
+here: the ECO rounds, slew stage, the top's sign-off and the own checks on
+the final layouts were not reached when this record was written, and the
+run goes on from the last stage it finished, in the same clone and build
+folder.

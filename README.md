@@ -59,9 +59,13 @@ stage estimates 79.8 ps of skew across the hierarchy (110.0 ps before), and
 the new place stage passes the top floorplan check. Run tree-1, `make
 signoff` at 3625d71 from a clean checkout, rebuilt the bank byte for byte as
 in outline-1 (SIGNOFF PASS, 29 checks) and the top through its tree stage,
-whose placement passes the top floorplan check. It stopped in the top's
-route stage and goes on from there, so flat timing is not yet measured on
-the new tree.
+whose placement passes the top floorplan check. Resumed after a session
+stop, it has routed the top: on the route stage's database, before the ECO
+rounds, the flat-timing script reads 73.1 ps of skew across the hierarchy
+and 580.7 ps of insertion at aged SS (outline-1's route stage: 103.3 ps and
+611.1 ps in the flow's report), with setup at -28.0 ps and hold at -0.3 ps
+left for the ECO rounds. The ECO rounds, the top's sign-off and the checks
+on its final layout have not been reached, so neither miss is closed yet.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
@@ -82,7 +86,7 @@ from release-1.2 at 5f91cc4, unless a row names another run.
 | top data slew, fanout | 120 ps, 24 | 119.9 ps, 24 (sign-off electrical); outline-1: 139.0 ps (`wire31421/A`) and 121.2 ps (`place36850/A`), failed | release-1.2, outline-1 |
 | top port skew at aged SS | 58.8 ps | 25.2 ps (`clk_core`), 2.5 ps (`pclk`); outline-1: 31.4 ps (sign-off's figure) | release-1.2, outline-1 |
 | top clock-pin slew, every corner and mode | 60 ps | 57.8 ps aged SS, 49.7 ps TT, 48.2 ps FF; outline-1: 57.0, 48.1, 46.6 ps | release-1.2, outline-1, `check-clock-slew-top` |
-| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps); outline-1: 107.6 ps, 615.2 ps, failed (FF 62.6 ps, 344.9 ps); tree-1's tree stage, placement estimate: 79.8 ps, 581.1 ps | release-1.2, outline-1, tree-1, `check-flat-timing` |
+| flat clock tree at aged SS | skew 100 ps, insertion 595 ps | 77.7 ps, 584.4 ps (FF 43.4 ps, 330.9 ps); outline-1: 107.6 ps, 615.2 ps, failed (FF 62.6 ps, 344.9 ps); tree-1's tree stage, placement estimate: 79.8 ps, 581.1 ps; tree-1's route stage before the ECO rounds: 73.1 ps, 580.7 ps (FF 43.1 ps, 333.1 ps) | release-1.2, outline-1, tree-1, `check-flat-timing` |
 | flat timing | setup, hold at aged SS and FF | setup +1.3 ps (+6.8 ps across levels), hold +7.5 ps, FF hold +5.5 ps; outline-1: setup -1.5 ps on one path across levels (`u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`), failed, hold +5.3 ps, FF hold +6.5 ps | release-1.2, outline-1, `check-flat-timing` |
 | top global route | no overflow | 0 overflow | top-23 (the same route stage) |
 | top detailed route | 0 markers | 0 after the slew stage; outline-1: 4 (shorts of one net at `u_bank4`'s pin edge), failed | release-1.2, outline-1 |
@@ -140,14 +144,18 @@ or bank outline. Run outline-1 built exactly these.
   `gen_pipe[1].u_ingress.entries[110]_reg/CLK` against 595 ps, and setup
   -1.5 ps from `u_bank0/rsp3_valid_reg` to `pipe3_rsp_data[10]_reg`. The
   tree stage had put up to 49 ps between the flops of one clock gate, which
-  a2d5a9c mends. The item stays open until a run of it passes the check.
+  a2d5a9c mends. On run tree-1's route stage the clock figures are inside
+  the targets (73.1 ps, 580.7 ps, before the ECO rounds); the item stays
+  open until the run's own flat-timing step passes on its final layout.
 - A whole `make signoff` at the pinned threads takes about eleven hours on
   this machine (outline-1: the bank's layout and views 2.5 hours, the top's
   route stage 3.4 hours, its ECO rounds, slew stage and GDS 3.2 hours, its
   sign-off 1.3 hours), longer than a session. Outline-1 was started again
   after a session stop, and the stages' stamps began the top again at ECO
   round one from the same route database. Run tree-1 stopped in the top's
-  route stage in the same way and goes on from its stage databases.
+  route stage in the same way, was resumed and routed the top (its route
+  stage took 4.5 hours, from 14:20 to 18:51), and goes on from its stage
+  databases.
 - The top's floorplan check fails on outline-1's placement: `prdata[22]_reg`
   stands in the north margin with its last three sites (0.162 um) over the
   spine's east edge, where the place stage's legalizer had moved it.
