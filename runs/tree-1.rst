@@ -206,6 +206,10 @@ from its tree-stage database.
        ``u_bank7/rsp0_valid`` but one, whose pin slew is 120.7 ps), hold
        -2.5 ps at aged SS and +4.5 ps at FF, before the ECO rounds
        (outline-1: -12.5 ps, -8.3 ps, +3.9 ps)
+   * - top floorplan check on a copy of the route stage's database
+     - passes (``check_top_floorplan passed: ... longest pin wire 0.5 um
+       ..., bank at 53.1%``); the route stage's legalizations moved no
+       cell into the spine
    * - ECO round one (from 18:51)
      - running when this record was written
 

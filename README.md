@@ -58,14 +58,14 @@ the spine after global placement. On outline-1's databases the new tree
 stage estimates 79.8 ps of skew across the hierarchy (110.0 ps before), and
 the new place stage passes the top floorplan check. Run tree-1, `make
 signoff` at 3625d71 from a clean checkout, rebuilt the bank byte for byte as
-in outline-1 (SIGNOFF PASS, 29 checks) and the top through its tree stage,
-whose placement passes the top floorplan check. Resumed after a session
-stop, it has routed the top: on the route stage's database, before the ECO
-rounds, the flat-timing script reads 73.1 ps of skew across the hierarchy
-and 580.7 ps of insertion at aged SS (outline-1's route stage: 103.3 ps and
-611.1 ps in the flow's report), with setup at -28.0 ps and hold at -0.3 ps
-left for the ECO rounds. The ECO rounds, the top's sign-off and the checks
-on its final layout have not been reached, so neither miss is closed yet.
+in outline-1 (SIGNOFF PASS, 29 checks). Resumed after a session stop, it
+has routed the top. The top floorplan check passes on copies of its placed
+and routed top, and on the route stage's database, before the ECO rounds,
+the flat-timing script reads 73.1 ps of skew across the hierarchy and 580.7
+ps of insertion at aged SS (outline-1's route stage: 103.3 ps and 611.1 ps
+in the flow's report), with setup at -28.0 ps and hold at -0.3 ps left for
+the ECO rounds. The ECO rounds, the top's sign-off and the checks on its
+final layout have not been reached, so neither miss is closed yet.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
@@ -160,7 +160,9 @@ or bank outline. Run outline-1 built exactly these.
   stands in the north margin with its last three sites (0.162 um) over the
   spine's east edge, where the place stage's legalizer had moved it.
   a2d5a9c moves logic that any top legalization leaves outside back into
-  the spine; the item stays open until a run of it passes the check.
+  the spine, and the check passes on copies of run tree-1's placed and
+  routed top (before its ECO rounds); the item stays open until the run's
+  own check step passes on its final layout.
 - Trunk layers (both rows in `signoff/pending`). In release 1.2 the trunk
   route, which routes the trunk nets alone, leaves the bank's 4 misses and
   most of the top's 178, and the later routes keep them (run trunk-3). The
