@@ -210,7 +210,17 @@ from its tree-stage database.
      - passes (``check_top_floorplan passed: ... longest pin wire 0.5 um
        ..., bank at 53.1%``); the route stage's legalizations moved no
        cell into the spine
-   * - ECO round one (from 18:51)
+   * - ECO round one (18:51 to 20:00)
+     - 4 markers, 354 nets near them routed again, 112 slew drivers and 4
+       clock drivers of pipeline 1's ingress (BUFx24) up one step, 70 hold
+       buffers, 223 new or resized cells; the trunk check passes; flow
+       setup +6.6 ps, hold +12.3 ps at aged SS and +4.5 ps at FF; 1
+       marker (M6 spacing of ``net41666`` at ``u_bank4``'s edge); the
+       flow's slew report still lists 30 pins over 120 ps (worst
+       ``wire43008/A`` 173.0 ps), which the slew stage is there for; tree
+       report at aged SS: skew across the hierarchy 72.4 ps, insertion
+       585.3 ps (FF 37.9 ps, 292.8 ps)
+   * - ECO round two (from 20:00)
      - running when this record was written
 
 The route stage's tree report, at aged SS on the extracted top, against
@@ -272,8 +282,8 @@ The clock figures meet the targets (100 ps and 595 ps) at the route stage,
 where outline-1's did not. The setup and hold misses are those of the
 flow's own report before the ECO rounds, which repair them; whether the
 final layout meets flat timing is judged only by the run's flat-timing
-step, which had not been reached. Nothing after the route stage is judged
-here: the ECO rounds, slew stage, the top's sign-off and the own checks on
-the final layouts were not reached when this record was written, and the
-run goes on from the last stage it finished, in the same clone and build
-folder.
+step, which had not been reached. Beyond the route stage only ECO round
+one's flow figures (above) are read here: ECO round two, the slew stage,
+the top's sign-off and the own checks on the final layouts were not reached
+when this record was written, and the run goes on from the last stage it
+finished, in the same clone and build folder.

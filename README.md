@@ -64,8 +64,10 @@ and routed top, and on the route stage's database, before the ECO rounds,
 the flat-timing script reads 73.1 ps of skew across the hierarchy and 580.7
 ps of insertion at aged SS (outline-1's route stage: 103.3 ps and 611.1 ps
 in the flow's report), with setup at -28.0 ps and hold at -0.3 ps left for
-the ECO rounds. The ECO rounds, the top's sign-off and the checks on its
-final layout have not been reached, so neither miss is closed yet.
+the ECO rounds. After ECO round one the flow reads setup +6.6 ps and the
+tree report 72.4 ps and 585.3 ps. ECO round two, the slew stage, the top's
+sign-off and the checks on its final layout have not been reached, so
+neither miss is closed yet.
 
 The bank's rows below come from outline-1 at 3a6e8a2, and the top's rows
 from release-1.2 at 5f91cc4, unless a row names another run.
